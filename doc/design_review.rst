@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+comes with the case that fails, and the plan was changed as stated. The last
+column names the testbench run (``+test=NAME``) or the layout run that covers
+the finding. Testbench runs are listed in ``design.json`` and described in
+the testbench's own header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - STORE, STORE, COMMIT, STORE, STORE, COMMIT on consecutive cycles with
+       ``coef_ready`` low. The second COMMIT is checked in DEC before the
+       first hands its buffer over, both buffers end up with the drain, and
+       later stores overwrite rows that have not drained.
+     - serious
+     - A COMMIT claims the drain in DEC and waits while the drain is busy or
+       an earlier COMMIT is between DEC and WB. The buffer exchange and the
+       start of the drain happen at the COMMIT's WB.
+     - run ``coef``: back-to-back commits with the quantizer stalled, every
+       row checked against the model
+   * - R2
+     - ``coef_ready`` low, high, high, low with row A on the port. A
+       registered ready sends A twice and loses B.
+     - serious
+     - ``coef_ready`` drives the output register's load enables and the skid
+       pop directly, with its own timing budget (about 650 ps).
+     - runs ``coef`` and ``random``: random ``coef_ready`` with a row
+       scoreboard; sign-off port timing of ``coef_ready``
+   * - R3
+     - ACCRD into row 6 of a matrix, then one cycle later a reader of
+       column 0. The readout is ready only at t5, so the reader's EX1 takes
+       the stale element.
+     - serious
+     - ACCRD is in the multiply class (ready at t5) and a reader one cycle
+       behind is held for one cycle.
+     - run ``bypass``: readout followed at distances 1, 2 and 3 by row and
+       column readers
+   * - R4
+     - The CONFIG shadow has no reset, or returns to the default on
+       ``rst_n`` while the ring register keeps the written value and nothing
+       sends it again.
+     - serious
+     - The shadow resets with ``rst_n``, and the ring side sends CONFIG
+       whenever the synchronized ``configured`` bit is 0.
+     - run ``reset_main``: non-default CONFIG, ``rst_n`` alone in mid-traffic,
+       CONFIG read back and its effect on COST checked after the resend
+   * - R5
+     - Two stacked coefficient macros of 84 um on a 175 um edge leave about
+       7 um for 164 east pins, and their blockage keeps the port registers a
+       macro width from the pins.
+     - serious
+     - The coefficient macros are mirrored so their pins face east into a
+       channel of about 18 um that holds the drain, the output registers and
+       the east pins.
+     - floorplan check in CI (pin sides, macro orientation, channel); the
+       placed run's port paths
+   * - R6
+     - With the stock macro tree the SRAM clocks spread by up to 165 ps, and
+       the 1,460 SRAM inputs, which need 50 ps of hold, need up to 17
+       buffers each.
+     - serious
+     - The SRAM clock pins hang on the register tree, each SRAM clocked 0 to
+       40 ps before its drivers, with pin channels sized for three hold
+       buffers an input.
+     - first routed run: SRAM clock arrivals against their drivers, hold
+       buffer count, hold slack at FF in sign-off
+   * - R7
+     - ``rst_n`` falls between edges while ``op_ready`` is 1, and the
+       sequencer hands over an operation at the next edge that the reset
+       discards.
+     - moderate
+     - Every ready and valid output is ANDed after its register with the
+       synchronized reset, which falls asynchronously.
+     - assertion in every run: no handshake output is 1 at an edge while its
+       reset is low; runs ``reset_main`` and ``reset_ring`` assert resets
+       between edges in mid-traffic
+   * - R8
+     - A reset on one side of a handshake clears the request while the other
+       side loads the data, or a second ring write changes the source under a
+       pending request.
+     - moderate
+     - Each direction sends from a holding register without reset that loads
+       only while idle. A reset clears only the request, acknowledge and
+       pending bits, and a busy write is sent next.
+     - run ``reset_ring``: each reset at several phases of the handshakes,
+       then a read and a write; crossing check in sign-off
+   * - R9
+     - A reference read before any SWAP waits for a filled window, the SWAP
+       behind it is never accepted, and ``op_ready`` stays low until reset.
+     - moderate
+     - No interlock on an unfilled window. The read returns what the window
+       holds and sets the sticky ``unfilled`` bit.
+     - run ``errors``: a read of a never-filled window, then a SWAP, the bit
+       read over the ring, traffic continues
+   * - R10
+     - With ``MATRIX_COUNT`` = 4 an ADD writes matrix 5. The bypass compares
+       three bits while the register file drops or aliases the write, so
+       readers one and four operations behind disagree.
+     - moderate
+     - Reserved opcodes and matrix numbers at or above ``MATRIX_COUNT`` are
+       decided in DEC, before the bypass tags: no write, zero operands, a
+       sticky bit.
+     - run ``errors``: every out-of-range number in every field and every
+       reserved opcode, at ``MATRIX_COUNT`` as built
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates
+       in the timer, so most flops get no shift hold repair.
+     - moderate
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, and
+       only the sign-off modes hold them by case analysis.
+     - sign-off timing of mode ``shift`` at FF; the scan shift simulation
+       through every chain
+   * - R12
+     - ``ring_rst_n`` asserted while a frame passes. After release the next
+       byte is taken as a hop count, and every later frame is read one byte
+       off.
+     - moderate
+     - A cycle without valid restarts the byte count, a node leaving reset
+       ignores bytes until such a cycle, and the ring must leave an idle
+       cycle between frames.
+     - run ``reset_ring``: ``ring_rst_n`` at each byte of a frame, then a read
+       and a write
+   * - R13
+     - ``rst_n`` alone in mid-fill. The pointer restarts at 0 while the DMA
+       carries on at beat 500, so every later window is shifted.
+     - moderate
+     - ``fill_first`` marks beat 0, and after a main reset beats are dropped
+       until one with ``fill_first``. A block cut by a main reset has no
+       ``coef_last``, which the interface document states.
+     - run ``reset_main``: ``rst_n`` in mid-window for a DMA that carries on
+       and one that restarts
+   * - R14
+     - The throughput figure counted cycles between acceptances, which gives
+       N/(N-1) on a perfect stream and rounds a 4% stall rate to 1.0.
+     - minor
+     - Both ends are counted, and the figure is printed to four decimals with
+       the ready-low cycles by cause.
+     - run ``workload``, whose ``row_ops_per_cycle`` the locked goal reads
+   * - R15
+     - A registered ring input followed by a registered output gives two
+       cycles of latency, not one.
+     - minor
+     - The hop decrement and the read-data substitution sit in front of the
+       one output register.
+     - run ``reset_ring``: every ring byte checked one cycle after it enters
+   * - R16
+     - The drop budget took the 78 mW of macros as the whole load. Logic
+       adds about 25 mW, so the rail current is about 150 mA.
+     - minor
+     - The straps are sized for at least 150 mA per rail at TT.
+     - sign-off ``ir`` at the workload's power
+   * - R17
+     - A row count of 256 does not fit an 8-bit field, so a full buffer
+       drains nothing.
+     - minor
+     - The count is nine bits, 1 to 256.
+     - run ``coef``: COMMIT of 256 rows and of 1 row
+   * - R18
+     - ``scan_mode`` had no use and would be an unread input.
+     - minor
+     - ``scan_mode`` bypasses the reset synchronizers, so the tester drives
+       the domain resets directly.
+     - sign-off ``structure``; the scan shift simulation
+
+Walked through without a fault: per-element bypass at distances 1, 2 and 3
+in both orientations, a column butterfly right after the last row pass, the
+multiply hold, SAD chains into one accumulator with a COST one behind, the
+4-cycle reference latency, fill and reads on separate macros, a SWAP right
+after a reference read and the reverse, and the skid buffers recovering with
+valid held high.

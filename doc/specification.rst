@@ -1,0 +1,434 @@
+Matrix engine specification
+===========================
+
+The matrix engine (MXE) is the matrix-register SIMD engine of the video
+encoder. The encoder's sequencer sends it decoded row operations, one per
+cycle at 1.0 GHz, which work on a register file of 8x8 matrices of 16-bit
+elements. Reference samples stream in from two double-buffered 16 KB windows,
+coefficient rows drain to the quantizer from two double-buffered coefficient
+buffers, and block costs leave on a port of their own. Configuration and
+status use the SoC's 8-bit register ring on its own clock. Each of the SoC's
+four encoder pipes holds one copy.
+
+The block is built flat on ASAP7 and signed off as one level, ``mxe``. A
+second sign-off configuration, ``mxe_eco``, covers the kit's late update.
+What the ports, operations and registers do is specified in the interface
+document (Matrix engine interface). This document gives the structure, the
+clocking and the floorplan, and derives the main sizes and margins.
+
+The register model follows two published designs. Rows are streamed across
+parallel lanes, reductions go into wide packed accumulators, and a transpose
+switches the dimension, as in "MOM: a Matrix SIMD Instruction Set Architecture
+for Multimedia Applications" (section 3, Matrix special instructions, and
+section 3.1, Accumulators in MOM). Lanes that work on a matrix register file
+side by side follow "FPGA Implementation and Performance Evaluation of a
+Simultaneous Multithreaded Matrix Processor" (section III, The architecture of
+SMMP). Their scalar pipelines, threading and instruction sets are not used.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - operation port and decoder
+     - ``mxe_issue``
+     - two-entry skid buffer, decoder, illegal-operation check, interlocks,
+       stage valid bits, sticky status bits
+   * - register file
+     - ``mxe_regfile``, ``mxe_regfile_slice``
+     - ``MATRIX_COUNT`` matrices of 8x8 x 16 bits in eight lane slices
+   * - operand crossbar
+     - ``mxe_crossbar``
+     - per lane and operand, one select over the operand register and the
+       two in-flight results
+   * - lanes (8)
+     - ``mxe_lane``
+     - 16x8 signed multiplier, saturating 16-bit ALU, butterfly
+   * - accumulators
+     - ``mxe_accum``
+     - two packed accumulators of eight 32-bit elements, SAD and dot-product
+       update, readout, cost reduction and the cost port
+   * - load unit
+     - ``mxe_load``
+     - bank addresses, window and bank select, sample aligner
+   * - fill unit
+     - ``mxe_fill``
+     - fill port skid buffer, fill pointer, window state
+   * - store and drain unit
+     - ``mxe_coef``
+     - coefficient buffer writes, commit, drain and the coefficient port
+   * - ring node
+     - ``mxe_ring``
+     - ring node and the ID, CONFIG and STATUS registers, on ``ring_clk``
+   * - crossings
+     - ``mxe_cdc_config``, ``mxe_cdc_status``
+     - request and acknowledge handshakes between ``ring_clk`` and ``clk``
+   * - wrappers
+     - ``mxe_sram_ref``, ``mxe_sram_coef``, ``mxe_clock_gate``,
+       ``mxe_sync``, ``mxe_reset_sync``
+     - the only modules that name kit cells or macros
+
+``MATRIX_COUNT`` sets most of the area and none of the throughput. The
+operation encoding has three bits for a matrix number, and the first
+synthesis chose the count between 3 and 6 whose placed cell count comes
+nearest 50,000 (see Sizes).
+
+The register file is built as eight lane slices. Slice i holds element
+column i of every matrix and is placed beside lane i. A row read or row write
+stays inside each slice. A column read takes all eight elements of column c
+from slice c and spreads them over the lanes, and a column write sends the
+result vector to slice c. Transposes, the second pass of a separable filter
+and column butterflies therefore run in place, by addressing alone.
+
+Pipeline
+--------
+
+Every operation passes the same six stages, so the register file and the
+coefficient buffers each have one write point and operations finish in order.
+Edge t0 is the edge at which the operation enters the decode register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - DEC
+     - t0 to t1
+     - decode, illegal check, interlocks, bank addresses and enables to the
+       reference SRAMs (captured at t1)
+   * - MEM
+     - t1 to t2
+     - SRAM read, window select, bank rotate into a 192-bit register
+   * - ALN
+     - t2 to t3
+     - aligner, register-file read into the operand registers with
+       write-through from WB, bypass selects decoded and registered
+   * - EX1
+     - t3 to t4
+     - operand select and crossbar, saturating ALU and butterfly, first
+       multiplier stage, absolute difference
+   * - EX2
+     - t4 to t5
+     - second multiplier stage, accumulator update, rounding and saturation;
+       ALU results pass through
+   * - WB
+     - t5 to t6
+     - register-file write, coefficient buffer write, cost output register
+
+Only DEC can hold an operation. Behind it the stages always advance, and an
+empty stage is a bubble. A reference row reaches the lanes in EX1, four
+cycles after t0, which is the latency that the encoder's kernels allow.
+
+A dependent ALU operation one cycle behind its producer takes the EX1 result
+register through the bypass, two behind takes the EX2 result register, and
+three behind takes the WB data through the register file's write-through.
+Bypass matching is per element, because a column read after a row write
+overlaps in exactly one element. For each lane and operand, ALN decodes a
+select over 24 sources (the operand register's eight elements and the eight
+elements of each result register) and registers it, so EX1 holds only data
+multiplexers, the 16-bit saturating adder and the result select. A multiply
+or accumulator readout is ready only at t5, so a reader one cycle behind is
+held in DEC for one cycle. An accumulator update is a one-cycle loop in EX2,
+so back-to-back accumulates into one accumulator do not wait.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - organization
+   * - ``fakeram_256x64``
+     - 16
+     - reference windows
+     - two windows of eight banks, 16 KB each
+   * - ``fakeram_256x128``
+     - 2
+     - coefficient buffers
+     - one takes stores while the other drains
+
+A window holds 128 x 128 samples of 8 bits. Sample (y, x) is in word
+u = x / 8 of row y, in bank u mod 8 at address 2y + u / 8. A segment of 16
+samples at column x touches words x/8 to x/8 + 2, which are in three
+different banks, so it is read in one cycle. MEM rotates the eight bank words
+of the read window so that word x/8 comes first and keeps three of them (192
+bits), and ALN shifts by x mod 8 samples. Only 512 bits, the read window's
+eight banks, travel to the aligner, because the window select is made in the
+band between the two windows.
+
+A fill beat of 128 bits writes two words of one row into two banks of the
+fill window at one address, so fill and reference reads never meet on one
+macro.
+
+Every SRAM is behind a wrapper. The kit's model ORs a write into the old
+word, so the project's simulations use a bench model that stores the written
+word. The kit's SRAM Liberty is typical only, so every SRAM timing figure is
+an estimate, timed with a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty (setup, hold)
+     - domain
+   * - main
+     - ``clk``
+     - 1.0 ns
+     - 30 ps, 8 ps
+     - everything but the ring
+   * - ring
+     - ``ring_clk``
+     - 10 ns
+     - 30 ps, 8 ps
+     - ring node and ring registers
+
+The clocks are asynchronous. CONFIG reaches ``clk`` through a four-phase
+request and acknowledge handshake with two-stage synchronizers, and the
+sticky status bits return the same way. Each direction sends from a holding
+register without reset that loads only while its handshake is idle, so a
+reset on either side clears only the request, acknowledge and pending bits,
+and a write that arrives while the handshake is busy is sent next. The main
+domain keeps a shadow of CONFIG that its own reset returns to the default.
+The ring side sends CONFIG whenever the synchronized ``configured`` bit shows
+that the shadow has lost it, so a main reset of any length is repaired
+without a ring access.
+
+Each domain has its own reset input, asserted asynchronously and released by
+two flops of its clock in ``mxe_reset_sync``. ASAP7 scan flops have no
+asynchronous reset, so every other register takes the synchronized reset
+synchronously, and the synchronizer flops are the only asynchronous-reset
+flops. Every ready and valid output is ANDed after its register with its
+domain's synchronized reset, which falls asynchronously, so no port accepts
+or offers a transfer at the first edge after a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``ring_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Every flop but the reset synchronizers is a scan flop. There are sixteen
+chains on ``clk`` and one on ``ring_clk``, so no chain mixes clocks, and they
+are stitched by location after the first global placement. No chain ends on
+a synchronizer's first stage. Clock gates are the kit's ICG cells behind
+``mxe_clock_gate``, with the test enable on ``scan_en``. ``scan_mode``
+bypasses both reset synchronizers, so the tester drives the domain resets
+from ``rst_n`` and ``ring_rst_n`` directly. The flow's constraints leave
+``scan_en`` and ``scan_mode`` free, so that one set of runs repairs hold on
+the shift paths and through the clock gates. Only the sign-off modes hold
+them by case analysis.
+
+The register file is gated per slice and matrix, and the lanes,
+accumulators and aligner are gated by their valid bits.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - delay (input and output)
+   * - operation
+     - ``op_valid``, ``op_ready``, ``op_data[63:0]``
+     - west
+     - 400 ps
+   * - fill
+     - ``fill_valid``, ``fill_ready``, ``fill_data[127:0]``, ``fill_first``
+     - west
+     - 500 ps
+   * - coefficients
+     - ``coef_valid``, ``coef_ready``, ``coef_data[127:0]``, ``coef_last``
+     - east
+     - 450 ps
+   * - costs
+     - ``cost_valid``, ``cost_data[31:0]``
+     - east
+     - 400 ps
+   * - ring
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
+       ``ring_out_data[7:0]``
+     - south
+     - 4 ns on ``ring_clk``
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - south
+     - resets asynchronous
+   * - test
+     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - 40% of the period
+
+Every input but ``coef_ready`` goes straight into a register near its pin,
+and every output leaves from a register, so each port path is one flop and
+its wire. Ready outputs are registered, which is why each valid/ready input
+has a two-entry skid buffer. ``coef_ready`` drives the load enables of the
+coefficient output register and the skid buffer's pop directly, because a
+registered ready would send one row twice and lose the next. Port delays
+count from the mean clock arrival at the registers. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs see 5 fF.
+
+Sizes
+-----
+
+The plan's estimate was about 7,000 um2 of standard cells (8,000 flops at
+0.36 um2 and 40,000 other cells) and 14,045 um2 of macros (16 x 687.97 um2
+and 2 x 1,404.5 um2). At 46% starting utilization, macros included, that
+gives a core of about 45,700 um2, which is 262 um by 175 um at 3:2. The
+layout flow derives the die from the synthesized area in the same way, and
+the runs record give the result.
+
+The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
+core of at least 172 um. The SRAM inputs need 50 ps of hold at every corner
+against a scan flop's clock-to-output of about 30 ps at FF, so each of the
+1,460 SRAM input pins needs two or three hold buffers even with no skew. The
+pin channels are sized for three buffers an input, and the cell estimate
+includes them.
+
+Floorplan
+---------
+
+The macros are placed from the data flow. Their pins are all on one vertical
+edge on M4, so they are placed in facing pairs with a pin channel of about
+10 um between them.
+
+- Window 0 is along the north edge and window 1 along the south edge, each a
+  row of four facing pairs about 180 um long from the west edge. Bank b of
+  both windows are above each other, so the window select for bank b is in
+  the middle band between them.
+- The two coefficient buffers stand one above the other near the east edge,
+  mirrored so their pins face east into a channel of about 18 um. That
+  channel holds the drain, its skid buffer, the coefficient and cost output
+  registers and the east pins, so ``coef_ready`` reaches its enables within a
+  few microns. Store data from the lanes crosses the macros on M5 to M7.
+- The middle band holds the logic. From west to east it holds the port
+  registers and decoder, the window selects and the aligner, the keep-out,
+  then the eight lane slices in lane order with the accumulators.
+
+The keep-out is a 15 x 15 um square for the SoC's process and thermal
+monitor, centred a third of the die width in from the west edge and at mid
+height. It takes no cells (a placement blockage) and no M1 to M4 routing
+(routing obstructions), and the followpin rails are cut around it. It lies
+between the load unit and the lane slices, on a path that is registered at
+ALN and has a whole cycle for its wire. The register file, crossbar and
+lanes, which share the one-cycle bypass loop, are all east of it.
+
+Pins follow the interfaces: operation and fill on the west edge in the
+middle band, coefficients and costs on the east edge, and ring, clocks,
+resets and test on the south edge, each bus in bit order.
+
+The power grid has M1 and M2 followpins, M5 and M6 straps over the standard
+cells and across the macros' supply pins on M4, M7 straps only where M8 needs
+vias, and a mesh on M8 and M9. Signals route on M1 to M7. The block's supply
+pins are the M9 straps. The drop budget is 3% per rail (21 mV at TT). The
+macros take 4 mW for each ``fakeram_256x64`` and 7 mW for each
+``fakeram_256x128``, 78 mW in all, and the logic adds about 25 mW, so the
+straps are sized for at least 150 mA per rail. As a block inside the SoC, its
+3% is the share of the drop budget that the SoC gives this level, and the
+SoC's own grid takes the rest.
+
+Clock structure
+---------------
+
+``clk`` enters on the south edge and is built as one tree over the flops and
+clock gates. The SRAM clock pins are taken off the stock macro tree and hung
+on the register tree, with each SRAM clocked 0 to 40 ps before the flops that
+drive it. A scattered macro tree spreads the SRAM clocks by up to 165 ps, and
+every 12 ps of late SRAM clock adds another hold buffer to each of its
+inputs. ``ring_clk`` has its own small tree in the south of the middle band.
+
+Timing budgets
+--------------
+
+These are estimates at SS, 0.63 V, 100 C, with 5% OCV and 30 ps of setup
+uncertainty. The placed runs replace them (see the runs record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - EX1 loop: result register, 24-way select, crossbar wire, 16-bit
+       saturating add, result select
+     - about 500 ps
+   * - DEC: decoder, bank addresses, wire to 16 SRAMs up to 200 um away,
+       SRAM setup of 55 ps
+     - about 450 ps
+   * - MEM: SRAM clock to output of 240 ps with derate, window select, wire
+       to the aligner, bank rotate
+     - about 550 ps
+   * - ALN register-file read: 32-way slice multiplexer and 8-way column
+       spread
+     - about 450 ps
+   * - fill input: 500 ps outside, pin to its register
+     - about 600 ps
+   * - coefficient output: register to pin, 450 ps outside
+     - about 550 ps
+   * - ``coef_ready``: 450 ps outside, pin to 131 enables and the skid pop,
+       setup and uncertainty
+     - about 650 ps
+
+Sign-off
+--------
+
+``mxe`` is the only level. The block is flat because the one-cycle bypass
+loop and the column bus cross every lane slice, so no slice can be hardened
+apart without registering them. Its limits hold the clocks, port budgets,
+cell ceiling, drop limit, layers, macro powers and the throughput goal. The
+throughput goal reads the figure ``row_ops_per_cycle`` of the workload run,
+which holds ``op_valid`` high with every operation class in the order that the
+transform, interpolation and motion-search kernels use, keeps the fill and
+coefficient ports busy, and divides the operations accepted by the cycles
+from the first acceptance to the last, both counted. It must reach 1.0000.
+
+Kit update
+----------
+
+The first close is built with the installed kit as it stands. The late
+release is then made by script from the installed kit, outside the
+repository. It bans ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` in every Vt and the
+SLVT ``XOR2`` and ``XNOR2`` cells, and raises wire capacitance by 12% on M1 to
+M3 and 8% on M4 to M7, in the extraction rules and in the flow's layer
+values. The ECO works on the frozen routed database and only swaps, resizes
+and buffers, so that no banned instance remains and at most 5% of instances
+change, with SRAMs, pins, outline and keep-out unchanged. ``mxe_eco`` has the
+same limits and a ``[frozen]`` table against the first close.
+
+Risks
+-----
+
+- The wiring from the register file to the lanes. The slice organization
+  keeps row traffic local, and the keep-out is outside the bypass loop.
+- Sixteen banks converging on the aligner. The window select is made between
+  the windows, so 512 bits, not 1024, travel to the aligner.
+- Hold on the SRAM inputs, which need 50 ps at every corner.
+- Banned cells at the first close. They are counted as soon as the first
+  close is routed, because a high count limits the ECO.
