@@ -1,0 +1,86 @@
+// STATUS crossing to the ring clock
+
+module mxe_cdc_status (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  input  logic [2:0] sticky,
+  output logic [2:0] ring_sticky
+);
+
+  logic       main_request;
+  logic       main_acknowledge;
+  logic       main_sent;
+  logic [2:0] main_holding;
+  logic       ring_request;
+  logic       ring_acknowledge;
+
+  // Synchronize the handshake
+  mxe_sync u_request_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (main_request),
+    .q    (ring_request)
+  );
+
+  mxe_sync u_acknowledge_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (ring_acknowledge),
+    .q    (main_acknowledge)
+  );
+
+  // Main side: send after reset and on every change
+  logic main_idle;
+  logic main_start;
+
+  assign main_idle = !main_request && !main_acknowledge;
+  assign main_start = main_idle && (!main_sent || sticky != main_holding);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_request <= 1'b0;
+      main_sent <= 1'b0;
+    end else begin
+      if (main_start) begin
+        main_request <= 1'b1;
+        main_sent <= 1'b1;
+      end else if (main_acknowledge) begin
+        main_request <= 1'b0;
+      end
+    end
+  end
+
+  // Holding register loads only while the handshake is idle
+  always_ff @(posedge clk) begin
+    if (main_start) begin
+      main_holding <= sticky;
+    end
+  end
+
+  // Ring side: take the held copy on a new request
+  logic ring_capture;
+
+  assign ring_capture = ring_request && !ring_acknowledge;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_acknowledge <= 1'b0;
+    end else begin
+      if (ring_capture) begin
+        ring_acknowledge <= 1'b1;
+      end else if (!ring_request) begin
+        ring_acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Received copy survives a ring reset
+  always_ff @(posedge ring_clk) begin
+    if (ring_capture) begin
+      ring_sticky <= main_holding;
+    end
+  end
+
+endmodule
