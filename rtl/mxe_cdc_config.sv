@@ -42,7 +42,7 @@ module mxe_cdc_config (
     .q    (ring_configured)
   );
 
-  // Ring side: send after a write, or while the shadow is empty
+  // Send after a write, or while the shadow is empty
   logic ring_idle;
   logic ring_start;
 
@@ -81,7 +81,7 @@ module mxe_cdc_config (
     end
   end
 
-  // Main side: take the held copy on a new request
+  // Take the held copy on a new request
   logic main_capture;
 
   assign main_capture = main_request && !main_acknowledge;

@@ -31,7 +31,7 @@ module mxe_cdc_status (
     .q    (main_acknowledge)
   );
 
-  // Main side: send after reset and on every change
+  // Send after reset and on every change
   logic main_idle;
   logic main_start;
 
@@ -59,7 +59,7 @@ module mxe_cdc_status (
     end
   end
 
-  // Ring side: take the held copy on a new request
+  // Take the held copy on a new request
   logic ring_capture;
 
   assign ring_capture = ring_request && !ring_acknowledge;

@@ -87,7 +87,7 @@ module mxe_coef (
 
   assign drain_busy = busy || wb_commit;
 
-  // Buffer ports: stores to one, drain reads from the other
+  // Store into one buffer, drain the other
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       if (i == int'(store_buffer)) begin
@@ -109,7 +109,7 @@ module mxe_coef (
 
   assign read_data = store_buffer ? ram_rdata[0] : ram_rdata[1];
 
-  // Port handshake: coef_ready is used unregistered here
+  // Use coef_ready unregistered, because a registered ready would repeat one row and drop the next
   assign taken = out_valid && coef_ready;
   assign out_load = !out_valid || coef_ready;
   assign skid_pop = out_load && (skid_count != 2'd0);

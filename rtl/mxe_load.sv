@@ -22,7 +22,7 @@ module mxe_load (
   input  logic [15:0][63:0]  ram_rdata
 );
 
-  // DEC: bank addresses of the read window
+  // Bank addresses of the read window in DEC
   logic [3:0]      first_word;
   logic [7:0][7:0] read_addr;
   logic [7:0]      read_enable;
@@ -44,7 +44,7 @@ module mxe_load (
     end
   end
 
-  // DEC: bank ports, read window reads and fill window writes
+  // Read the read window, write the fill window
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int b = 0; b < 8; b++) begin
@@ -67,7 +67,7 @@ module mxe_load (
     end
   end
 
-  // MEM: operation state captured with the bank inputs
+  // Capture the operation with the bank inputs
   logic       mem_valid;
   logic       mem_window;
   logic [2:0] mem_first_bank;
@@ -87,7 +87,7 @@ module mxe_load (
     mem_shift <= {dec_ref_half, dec_ref_x[2:0]};
   end
 
-  // MEM: window select and rotate to three words
+  // Select the window and rotate to three words in MEM
   logic [7:0][63:0] bank_word;
   logic [2:0][63:0] segment_word;
 
@@ -101,7 +101,7 @@ module mxe_load (
     end
   end
 
-  // MEM: register gated by the stage valid
+  // Gate the MEM register by its valid bit
   logic mem_gclk;
 
   mxe_clock_gate u_mem_gate (
@@ -119,7 +119,7 @@ module mxe_load (
     aln_shift <= mem_shift;
   end
 
-  // ALN: shift by column and half, zero-extend
+  // Shift by column and half in ALN, zero-extend
   logic [191:0] shifted;
 
   assign shifted = aln_words >> {aln_shift, 3'b000};
