@@ -296,8 +296,8 @@ without overflow, with an arithmetic shift.
    * - 0x04
      - BFLY
      - A
-     - with s = 1 << span and j = i XOR s: D[i] = sat(A[i] + A[j]) if bit s
-       of i is 0, else D[i] = sat(A[j] - A[i])
+     - with s = 1 << span and j = i XOR s: D[i] = sat(A[i] + A[j]) if
+       (i AND s) is 0, else D[i] = sat(A[j] - A[i])
      - ALU
    * - 0x05
      - MUL
@@ -323,7 +323,8 @@ without overflow, with an arithmetic shift.
      - COST
      - accumulator
      - sends (ACC[acc][0] + ... + ACC[acc][7]) >> cost_shift on the cost
-       port, with an arithmetic shift
+       port: the sum of the signed elements is formed exactly, shifted
+       arithmetically, and its low 32 bits are sent
      - 
    * - 0x0A
      - STORE
@@ -419,7 +420,9 @@ continues at column 0 of the next row, and past row 127 at row 0.
 
 Reading a window that has not been completely filled since ``rst_n``
 returns what the banks hold, which is undefined, and sets the sticky bit
-``unfilled`` in STATUS. It is not held.
+``unfilled`` in STATUS. It is not held. Only a legal operation that reads A
+(MOV, ADD, SUB, BFLY, MUL, MAC, SAD, STORE) with ``a_ref`` set reads the
+window. ``a_ref`` is ignored on every other operation.
 
 Fill port
 ~~~~~~~~~
@@ -562,6 +565,10 @@ synchronously inside the engine, each by two flops of its own clock. In
    * - both
      - all of the above
      - the register file, the accumulators and the banks' contents
+
+An operation that reaches write-back at the edge where ``rst_n`` is first
+seen low may still complete, and so may its register, buffer and
+accumulator writes. Later operations in the pipeline are discarded.
 
 After ``rst_n`` ends, the ring side sends CONFIG to the shadow again without
 any ring access, and ``configured`` becomes 1. Until then operations use
