@@ -1,0 +1,49 @@
+# Matrix engine layout settings
+
+export DESIGN_NAME = mxe
+export DESIGN_NICKNAME = mxe
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(dir $(DESIGN_CONFIG))../build/synth/mxe.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/mxe_flow.sdc
+
+# Libraries: every Vt that synthesis may pick, and the SRAMs at both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Layer values and tool settings, read as each stage loads the design
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))stage_setup.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))outline.tcl
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))pins.tcl
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_TAPCELL_TCL = $(dir $(DESIGN_CONFIG))keepout.tcl
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))floorplan_checks.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))placed.tcl
+
+# Clock tree; timing repair follows in the hook, once the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,100 @@
+# Layout flow through placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# Tools; the place and route executable is chosen in tools/
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= $(shell command -v openroad)
+PICTURE_EXE ?= openroad
+SIGNOFF_EXE ?= signoff
+PYTHON ?= python3
+
+# Inputs
+FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mxe.v
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/mxe_flow.sdc
+
+# Outputs
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mxe/base
+FLOORPLAN_DATA := $(FLOW_WORK)/floorplan/mxe_floorplan.tcl
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE := $(FLOW_WORK)/mxe_placed.png
+
+# The platform overwrites DONT_USE_CELLS from the design settings, so it goes on the command line.
+# DFFHQx4 has no scan twin, and SDFH stays usable so that scan flops can be resized.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+# Four threads, so that runs repeat exactly on the shared machine
+FLOW_THREADS := 4
+
+export MXE_FLOORPLAN := $(FLOORPLAN_DATA)
+export MXE_SDC_FILE := $(FLOW_SDC)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_HOOKS := $(wildcard $(FLOW_DIR)/*.tcl) $(FLOW_DIR)/config.mk
+FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-case early
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOORPLAN_DATA): $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.py
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) --lef-dir $(PLATFORM_LEF) --output $@
+
+# The netlist goes in as the flow's synthesis result; the SDC is sourced where it lies, beside the files it reads
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOORPLAN_DATA) $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_HOOKS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_HOOKS)
+	$(FLOW_MAKE) do-place
+
+# Picture of the placed layout
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
+	MXE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef" \
+	MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $< \
+		--config $(FLOW_DIR)/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt --lef-dir $(PLATFORM_LEF)
+
+# The check must reject a floorplan that breaks its rules, each rule for its own fault
+FLOORPLAN_CASE := $(FLOW_ROOT)/tests/cases/floorplan_bad
+FLOORPLAN_CASE_LOG := $(FLOW_WORK)/check_floorplan_case.log
+
+check-floorplan-case:
+	@echo "check-floorplan-case: running the check on $(FLOORPLAN_CASE), which must fail"
+	@test -f $(FLOORPLAN_CASE)/expected_failures.txt || \
+		{ echo "check-floorplan-case: FAIL, $(FLOORPLAN_CASE)/expected_failures.txt is missing"; exit 1; }
+	@mkdir -p $(FLOW_WORK)
+	@status=0; $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
+		--floorplan $(FLOORPLAN_CASE)/mxe.def --placed $(FLOORPLAN_CASE)/mxe.def \
+		--config $(FLOORPLAN_CASE)/config.mk --chains $(FLOORPLAN_CASE)/scan_chains.txt \
+		--lef-dir $(PLATFORM_LEF) > $(FLOORPLAN_CASE_LOG) || status=$$?; \
+	cat $(FLOORPLAN_CASE_LOG); \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-case: FAIL, exit status $$status, not 1"; exit 1; fi; \
+	missed=0; \
+	while read -r name; do \
+		grep -q "^check_floorplan: $$name: FAIL" $(FLOORPLAN_CASE_LOG) || \
+			{ echo "check-floorplan-case: FAIL, '$$name' passed the bad floorplan"; missed=1; }; \
+	done < $(FLOORPLAN_CASE)/expected_failures.txt; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "check-floorplan-case: PASS, every rule rejected the bad floorplan"
+
+# Constraints and taps on the placed design
+early: $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<

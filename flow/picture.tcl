@@ -1,0 +1,14 @@
+# Picture of the placed layout
+foreach lef $::env(MXE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(MXE_PICTURE_DEF)
+
+# Hide the grid above M4 and the supply nets, which would cover the cells
+set options {}
+foreach layer {M5 M6 M7 M8 M9} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+save_image -width 1200 {*}$options $::env(MXE_PICTURE)
+puts "picture: wrote $::env(MXE_PICTURE)"
