@@ -1,7 +1,7 @@
 # Matrix engine build
 
 TOP := mxe
-MATRIX_COUNT ?= 4
+MATRIX_COUNT ?= 6
 CLOCK_PORTS := clk ring_clk
 
 BUILD := build
@@ -36,7 +36,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-.PHONY: all synth eqcheck-synth eqcheck-place floorplan place test
+.PHONY: all synth eqcheck-synth eqcheck-place floorplan place test check-cases signoff-function ci
 all: synth
 
 # Synthesize
@@ -79,8 +79,26 @@ eqcheck-place: place
 	$(call write_layout_netlist,$(PLACE_DEF),$(PLACE_NETLIST))
 	$(call run_equivalence,$(BUILD_REAL)/eqcheck/place,$(PLACE_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
 
+# Check that the committed cases are the generator's
+CASES_CHECK := $(BUILD)/cases_check
+
+check-cases:
+	@rm -rf $(CASES_CHECK)
+	@python3 tests/gen_cases.py --matrix-count $(MATRIX_COUNT) --out $(CASES_CHECK)
+	@for file in $(CASES_CHECK)/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "check-cases: tests/cases/$$(basename $$file) differs from the generator"; exit 1; }; \
+	done
+	@echo "check-cases: $$(ls $(CASES_CHECK)/*.hex | wc -l) files equal the generator's"
+
+# Run the testbench, coverage and mutants under sign-off
+signoff-function:
+	$(SIGNOFF_EXE) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/function
+
 # Test
-test:
-	@echo "test: no tests are defined yet"; exit 1
+test: check-cases signoff-function
+
+# Run every CI step
+ci:
+	@scripts/ci_steps.sh
 
 FORCE:

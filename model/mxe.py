@@ -169,7 +169,7 @@ def multiply_dependence(previous, op, matrix_count):
 class Engine:
     """Architectural state of the engine as seen at its ports."""
 
-    def __init__(self, matrix_count=4):
+    def __init__(self, matrix_count=6):
         self.matrix_count = matrix_count
         self.registers = [[[None] * 8 for _ in range(8)] for _ in range(matrix_count)]
         self.accumulators = [[None] * 8 for _ in range(2)]
@@ -582,7 +582,7 @@ def run_trace(path, matrix_count):
 def main():
     parser = argparse.ArgumentParser(description="Matrix engine reference model")
     parser.add_argument("trace", nargs="?", help="trace of operations and fill beats")
-    parser.add_argument("--matrix-count", type=int, default=4)
+    parser.add_argument("--matrix-count", type=int, default=6)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:

@@ -1,7 +1,7 @@
 // Matrix engine
 
 module mxe #(
-  parameter int MATRIX_COUNT = 4
+  parameter int MATRIX_COUNT = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 module mxe_issue
   import mxe_pkg::*;
 #(
-  parameter int MATRIX_COUNT = 4
+  parameter int MATRIX_COUNT = 6
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

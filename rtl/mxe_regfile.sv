@@ -1,7 +1,7 @@
 // Register file
 
 module mxe_regfile #(
-  parameter int MATRIX_COUNT = 4
+  parameter int MATRIX_COUNT = 6
 ) (
   input  logic                    clk,
   input  logic                    scan_en,

@@ -1,7 +1,7 @@
 // Register file slice
 
 module mxe_regfile_slice #(
-  parameter int MATRIX_COUNT = 4
+  parameter int MATRIX_COUNT = 6
 ) (
   input  logic                    clk,
   input  logic                    scan_en,

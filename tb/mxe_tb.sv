@@ -5,7 +5,7 @@
 module mxe_tb;
 
   // Must equal the default of MATRIX_COUNT in rtl/mxe.sv, because the bench cannot read it from the design
-  localparam int MATRIX_COUNT = 4;
+  localparam int MATRIX_COUNT = 6;
 
   // Program entry kinds, shared with tests/gen_cases.py
   localparam int END = 0;

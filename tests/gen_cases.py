@@ -1448,7 +1448,7 @@ CASES = [("workload", 0), ("random_1", 1), ("random_2", 2), ("ops", 0), ("hazard
 
 def main():
     parser = argparse.ArgumentParser(description="Write the matrix engine testbench cases")
-    parser.add_argument("--matrix-count", type=int, default=4)
+    parser.add_argument("--matrix-count", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one layout run. Setup figures are the worst slack and total
+negative slack at SS with the flow's parasitics estimate, hold is the worst
+hold slack at FF, and cells count placed standard cells without taps, fill
+and macros. A dash means the run did not reach the stage that gives the
+figure. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - place-mc4
+     - 36ba688
+     - detailed placement
+     - +27.0
+     - 0
+     - 
+     - 
+     - 
+     - 19,995
+     - 38,045
+   * - place-mc5
+     - 36ba688
+     - detailed placement
+     - +10.2
+     - 0
+     - 
+     - 
+     - 
+     - 20,985
+     - 39,832
+   * - place-mc6
+     - 36ba688
+     - detailed placement
+     - +18.4
+     - 0
+     - 
+     - 
+     - 
+     - 21,638
+     - 43,687
+
+Records:
+
+- ``matrix_count.rst``: the first synthesis and placements at four, five
+  and six matrices, and the choice of six.
