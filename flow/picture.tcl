@@ -10,5 +10,9 @@ foreach layer {M5 M6 M7 M8 M9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -width 1200 {*}$options $::env(MXE_PICTURE)
+set width 1200
+if {[info exists ::env(MXE_PICTURE_WIDTH)]} {
+  set width $::env(MXE_PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(MXE_PICTURE)
 puts "picture: wrote $::env(MXE_PICTURE)"
