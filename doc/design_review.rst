@@ -43,7 +43,7 @@ the testbench's own header.
      - serious
      - ACCRD is in the multiply class (ready at t5) and a reader one cycle
        behind is held for one cycle.
-     - run ``bypass``: readout followed at distances 1, 2 and 3 by row and
+     - run ``hazard``: readout followed at distances 1, 2 and 3 by row and
        column readers
    * - R4
      - The CONFIG shadow has no reset, or returns to the default on
@@ -52,7 +52,7 @@ the testbench's own header.
      - serious
      - The shadow resets with ``rst_n``, and the ring side sends CONFIG
        whenever the synchronized ``configured`` bit is 0.
-     - run ``reset_main``: non-default CONFIG, ``rst_n`` alone in mid-traffic,
+     - run ``reset``: non-default CONFIG, ``rst_n`` alone in mid-traffic,
        CONFIG read back and its effect on COST checked after the resend
    * - R5
      - Two stacked coefficient macros of 84 um on a 175 um edge leave about
@@ -82,8 +82,8 @@ the testbench's own header.
      - Every ready and valid output is ANDed after its register with the
        synchronized reset, which falls asynchronously.
      - assertion in every run: no handshake output is 1 at an edge while its
-       reset is low; runs ``reset_main`` and ``reset_ring`` assert resets
-       between edges in mid-traffic
+       reset is low; runs ``reset`` and ``ring`` assert resets between edges
+       in mid-traffic
    * - R8
      - A reset on one side of a handshake clears the request while the other
        side loads the data, or a second ring write changes the source under a
@@ -92,7 +92,7 @@ the testbench's own header.
      - Each direction sends from a holding register without reset that loads
        only while idle. A reset clears only the request, acknowledge and
        pending bits, and a busy write is sent next.
-     - run ``reset_ring``: each reset at several phases of the handshakes,
+     - run ``ring``: each reset at several phases of the handshakes,
        then a read and a write; crossing check in sign-off
    * - R9
      - A reference read before any SWAP waits for a filled window, the SWAP
@@ -100,7 +100,7 @@ the testbench's own header.
      - moderate
      - No interlock on an unfilled window. The read returns what the window
        holds and sets the sticky ``unfilled`` bit.
-     - run ``errors``: a read of a never-filled window, then a SWAP, the bit
+     - run ``reset``: a read of a never-filled window, then a SWAP, the bit
        read over the ring, traffic continues
    * - R10
      - With ``MATRIX_COUNT`` = 4 an ADD writes matrix 5. The bypass compares
@@ -110,7 +110,7 @@ the testbench's own header.
      - Reserved opcodes and matrix numbers at or above ``MATRIX_COUNT`` are
        decided in DEC, before the bypass tags: no write, zero operands, a
        sticky bit.
-     - run ``errors``: every out-of-range number in every field and every
+     - run ``hazard``: every out-of-range number in every field and every
        reserved opcode, at ``MATRIX_COUNT`` as built
    * - R11
      - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates
@@ -128,7 +128,7 @@ the testbench's own header.
      - A cycle without valid restarts the byte count, a node leaving reset
        ignores bytes until such a cycle, and the ring must leave an idle
        cycle between frames.
-     - run ``reset_ring``: ``ring_rst_n`` at each byte of a frame, then a read
+     - run ``ring``: ``ring_rst_n`` at each byte of a frame, then a read
        and a write
    * - R13
      - ``rst_n`` alone in mid-fill. The pointer restarts at 0 while the DMA
@@ -137,7 +137,7 @@ the testbench's own header.
      - ``fill_first`` marks beat 0, and after a main reset beats are dropped
        until one with ``fill_first``. A block cut by a main reset has no
        ``coef_last``, which the interface document states.
-     - run ``reset_main``: ``rst_n`` in mid-window for a DMA that carries on
+     - run ``reset``: ``rst_n`` in mid-window for a DMA that carries on
        and one that restarts
    * - R14
      - The throughput figure counted cycles between acceptances, which gives
@@ -152,7 +152,7 @@ the testbench's own header.
      - minor
      - The hop decrement and the read-data substitution sit in front of the
        one output register.
-     - run ``reset_ring``: every ring byte checked one cycle after it enters
+     - every run: every ring byte checked one cycle after it enters
    * - R16
      - The drop budget took the 78 mW of macros as the whole load. Logic
        adds about 25 mW, so the rail current is about 150 mA.

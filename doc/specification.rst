@@ -303,8 +303,14 @@ The plan's estimate was about 7,000 um2 of standard cells (8,000 flops at
 0.36 um2 and 40,000 other cells) and 14,045 um2 of macros (16 x 687.97 um2
 and 2 x 1,404.5 um2). At 46% starting utilization, macros included, that
 gives a core of about 45,700 um2, which is 262 um by 175 um at 3:2. The
-layout flow derives the die from the synthesized area in the same way, and
-the runs record give the result.
+layout flow derives the die from the synthesized area in the same way.
+
+The first synthesis counted 34,430 cells at four matrices and 39,560 at six,
+and placement at six matrices gave 43,687 cells before the clock tree and
+hold repair (runs place-mc4 to place-mc6 in the runs record), so
+``MATRIX_COUNT`` is 6. Its 7,254 um2 of standard cells (scan flops counted) and 14,045 um2 of macros
+give a die of 268.92 um by 179.28 um (3:2) and a core of 264.60 um by
+174.96 um at 46% utilization at the floorplan.
 
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
 core of at least 172 um. The SRAM inputs need 50 ps of hold at every corner
