@@ -55,3 +55,4 @@ Records:
 
 - ``matrix_count.rst``: the first synthesis and placements at four, five
   and six matrices, and the choice of six.
+- ``place_mc6.rst``: placement at six matrices, its worst paths.
