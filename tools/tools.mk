@@ -73,3 +73,18 @@ export OPENROAD_EXE := $(PNR_EXE)
 
 # Tcl files under tools/ with laypnr's own commands; the flow's hooks source each one
 export LAYOUT_TOOL_HOOKS ?=
+
+# Check simulations
+
+# A check simulation that runs longer than this fails
+CHECK_SIM_SECONDS ?= 600
+CHECK_SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS)
+
+# Run a check bench in four states from X, with the cell models untimed
+# $(1) sources, $(2) bench top, $(3) include folder or empty, $(4) defines as NAME=VALUE,
+# $(5) plusargs, $(6) log
+define run_check_simulation
+	@echo "sim: $(2), log in $(6)"
+	@timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(1),$(2),1,$(CHECK_SIM_OPTIONS) $(if $(3),+incdir+$(3)) $(addprefix -D ,$(4)) $(5)) \
+	  > $(6) 2>&1; status=$$?; tail -2 $(6); if [ $$status -ne 0 ]; then echo "sim: exit $$status, see $(6)"; exit 1; fi
+endef
