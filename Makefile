@@ -36,7 +36,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-.PHONY: all synth eqcheck-synth eqcheck-place floorplan place test check-cases signoff-function ci
+.PHONY: all synth equiv-synth equiv-place floorplan place test check-cases signoff-function ci
 all: synth
 
 # Synthesize
@@ -55,8 +55,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(SYN
 	$(call run_synthesis,$@,$(SYNTH_STAGES),$(SYNTH_DIR)/reports,$(SYNTH_DIR)/synth.log)
 
 # Prove the synthesized netlist
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call run_equivalence,$(BUILD_REAL)/eqcheck/synth,$(SYNTH_NETLIST),$(SYNTH_STAGES),,)
+equiv-synth: $(SYNTH_NETLIST)
+	$(call run_equivalence,$(BUILD_REAL)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_STAGES),,)
 
 # Floorplan and place
 FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
@@ -73,11 +73,14 @@ endif
 
 # Prove the netlist after global placement, with scan held off
 PLACE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
-PLACE_NETLIST := $(BUILD)/eqcheck/place_netlist/$(TOP).v
+PLACE_NETLIST := $(BUILD)/equiv/place_netlist/$(TOP).v
 
-eqcheck-place: place
+equiv-place: place
 	$(call write_layout_netlist,$(PLACE_DEF),$(PLACE_NETLIST))
-	$(call run_equivalence,$(BUILD_REAL)/eqcheck/place,$(PLACE_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
+	$(call run_equivalence,$(BUILD_REAL)/equiv/place,$(PLACE_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
+
+# Checks beyond sign-off
+include scripts/checks.mk
 
 # Check that the committed cases are the generator's
 CASES_CHECK := $(BUILD)/cases_check

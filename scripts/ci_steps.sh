@@ -37,11 +37,15 @@ run_step function make signoff-function
 run_step place make place
 
 # Prove the placed netlist equal to the RTL
-run_step eqcheck make eqcheck-place
+run_step equiv make equiv-place
 
 # Hold the placed design to the floorplan and scan targets
 run_step floorplan make check-floorplan
 run_step floorplan-case make check-floorplan-case
+
+# Run the own checks and show each failing on its bad input
+run_step checks make checks
+run_step checks-case make checks-case
 
 # Check constraints and taps on the placed design
 run_step early make early
