@@ -40,10 +40,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))placed.tcl
 
-# Clock tree; timing repair follows in the hook, once the constraints are read again
+# Clock tree; timing repair follows in the hook, once the constraints are read again.
+# BUFx12f, BUFx16f and BUFx24 are left out of the tree, since a later kit release bars them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
 
-# Routing
+# Signal routing on M2 to M7, with M1 for pin access. M8 and M9 carry only the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))detail_routed.tcl
+
+# Final report on extracted wires, with the cell counts
+export POST_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))final_checks.tcl

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
@@ -20,6 +20,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mxe/base
 FLOORPLAN_DATA := $(FLOW_WORK)/floorplan/mxe_floorplan.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE := $(FLOW_WORK)/mxe_placed.png
+ROUTED_PICTURE := $(FLOW_WORK)/mxe_routed.png
 
 # The platform overwrites DONT_USE_CELLS from the design settings, so it goes on the command line.
 # DFFHQx4 has no scan twin, and SDFH stays usable so that scan flops can be resized.
@@ -36,34 +37,76 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-FLOW_HOOKS := $(wildcard $(FLOW_DIR)/*.tcl) $(FLOW_DIR)/config.mk
+# Hook scripts by stage; the shared ones count for every stage
+FLOW_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk common.tcl stage_setup.tcl)
+FLOORPLAN_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,outline.tcl pins.tcl scan_replace.tcl \
+	macros.tcl keepout.tcl pdn.tcl floorplan_checks.tcl)
+PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_checks.tcl placed.tcl)
+CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl post_cts.tcl)
+ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl global_routed.tcl detail_routed.tcl)
+FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl final_checks.tcl)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-case early
+.PHONY: floorplan place cts route final gds layout picture picture-routed \
+	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 place: $(FLOW_RESULTS)/3_place.def
 
+cts: $(FLOW_RESULTS)/4_cts.def
+
+route: $(FLOW_RESULTS)/5_2_route.def
+
+final: $(FLOW_RESULTS)/6_final.def
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+layout: gds picture-routed
+
 $(FLOORPLAN_DATA): $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.py
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) --lef-dir $(PLATFORM_LEF) --output $@
 
 # The netlist goes in as the flow's synthesis result; the SDC is sourced where it lies, beside the files it reads
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOORPLAN_DATA) $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOORPLAN_DATA) $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOORPLAN_HOOKS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_HOOKS)
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(PLACE_HOOKS)
 	$(FLOW_MAKE) do-place
 
-# Picture of the placed layout
+# Clock trees, with the SRAM clocks hung on the register tree and timing repaired
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def $(CTS_HOOKS)
+	$(FLOW_MAKE) do-cts
+
+# Global and detailed routing, then fill cells
+$(FLOW_RESULTS)/5_2_route.def: $(FLOW_RESULTS)/4_cts.def $(ROUTE_HOOKS)
+	$(FLOW_MAKE) do-route
+
+# Extraction, final reports and the final DEF
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_2_route.def $(FINAL_HOOKS)
+	$(FLOW_MAKE) do-finish
+
+# GDS, merged with the cells' layouts
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+# Pictures of the placed and the routed layout
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)) \
+	$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+
 picture: $(PICTURE)
 
+picture-routed: $(ROUTED_PICTURE)
+
 $(PICTURE): $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
-	MXE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef" \
-	MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	MXE_LEFS="$(PICTURE_LEFS)" MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
+
+$(ROUTED_PICTURE): $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	MXE_LEFS="$(PICTURE_LEFS)" MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
 
 # Floorplan and scan targets on the placed design
@@ -98,3 +141,15 @@ check-floorplan-case:
 # Constraints and taps on the placed design
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<
+
+# Sign-off of the final layout: structure and crossings, timing alone, then every check
+SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
+
+signoff-struct: $(FLOW_RESULTS)/6_final.def
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only crossings,structure -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/struct
+
+signoff-timing: $(FLOW_RESULTS)/6_final.def
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only slack,electrical -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/timing
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS)

@@ -1,11 +1,70 @@
-# Timing repair behind the clock tree
+# SRAM clocks and timing repair behind the clock tree
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+set report [file join $::env(REPORTS_DIR) 4_mxe_sram_clocks.rpt]
+file delete $report
 
 # Port delays count from the mean clock arrival, which the constraints can only find once the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(MXE_SDC_FILE)
 set_propagated_clock [all_clocks]
-
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Hang the SRAMs on the register tree
+mxe_hang_sram_clocks clk
+mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, before timing repair"
+
+# Repair, counting the cells that hold repair adds
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+set total 0
+set file [open $report a]
+puts $file "Cells added by timing repair"
+dict for {master count} [lsort -stride 2 -index 0 $added] {
+  puts $file [format "  %-24s %6d" $master $count]
+  incr total $count
+}
+puts $file [format "  %-24s %6d" total $total]
+puts $file ""
+close $file
+lassign [mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, after timing repair"] late early
+
+# Timing at both corners
+set timing [file join $::env(REPORTS_DIR) 4_mxe_timing.rpt]
+tee -file $timing -quiet {report_worst_slack -max -digits 1}
+tee -file $timing -append -quiet {report_tns -digits 1}
+tee -file $timing -append -quiet {report_worst_slack -min -digits 1}
+tee -file $timing -append -quiet {report_clock_skew -digits 1}
+tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -format end}
+tee -file $timing -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -format end}
+tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance}}
+puts "flow: clock tree, [exec head -1 $timing], $total cells added by timing repair"
+puts "flow: wrote $report"
+
+# Clocks too early cost setup slack only
+if {[llength $early]} {
+  puts "flow check: SRAM clocks more than $::mxe_sram_lead_max ps ahead of a driver: $early"
+}
+
+# An SRAM clocked after a driver fails, since its inputs then rely on hold buffers alone
+if {[llength $late]} {
+  write_db [file join $::env(RESULTS_DIR) 4_1_cts_failed.odb]
+  error "flow: SRAM clocks after a driver: $late"
+}
+
+mxe_write_def 4_cts.def

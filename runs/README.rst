@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one layout run. Setup figures are the worst slack and total
-negative slack at SS with the flow's parasitics estimate, hold is the worst
-hold slack at FF, and cells count placed standard cells without taps, fill
-and macros. A dash means the run did not reach the stage that gives the
-figure. Records of the runs that decided something are beside this file.
+negative slack at SS with the flow's parasitics estimate (extracted wires
+for a routed run), hold is the worst hold slack at FF, and cells count
+placed standard cells without taps, fill and macros. A dash means the run
+did not reach the stage that gives the figure. Records of the runs that
+decided something are beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +51,34 @@ figure. Records of the runs that decided something are beside this file.
      - 
      - 21,638
      - 43,687
+   * - route-mc4
+     - 416a118
+     - GDS
+     - +19.1
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 21,047
+     - 43,412
+   * - route-mc6
+     - 416a118
+     - GDS
+     - +26.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 22,532
+     - 52,190
 
 Records:
 
 - ``matrix_count.rst``: the first synthesis and placements at four, five
   and six matrices, and the choice of six.
 - ``place_mc6.rst``: placement at six matrices, its worst paths.
+- ``route_mc4.rst``: the first clock trees and routing, at four matrices,
+  which set how the SRAM clocks are built, the tree's skew limit and the hold
+  margin.
+- ``route_mc6.rst``: the routed layout at six matrices, its SRAM clock
+  leads, hold buffers and sign-off.

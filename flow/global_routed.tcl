@@ -1,0 +1,24 @@
+# Reports after global routing
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# Tune SRAMs that fell behind a driver
+mxe_retune_sram_clocks clk
+
+# Timing on the global routes at both corners
+set timing [file join $::env(REPORTS_DIR) 5_1_mxe_timing.rpt]
+tee -file $timing -quiet {report_worst_slack -max -digits 1}
+tee -file $timing -append -quiet {report_tns -digits 1}
+tee -file $timing -append -quiet {report_worst_slack -min -digits 1}
+tee -file $timing -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -format end}
+tee -file $timing -append -quiet {report_checks -path_delay min -corner fast -group_path_count 20 -format end}
+tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance}}
+puts "flow: global route, [join [split [exec head -3 $timing] \n] {, }]"
+
+set report [file join $::env(REPORTS_DIR) 5_1_mxe_sram_clocks.rpt]
+file delete $report
+mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, on global routes"
+puts "flow: wrote $report"
+
+mxe_write_def 5_1_grt.def
