@@ -21,7 +21,8 @@ module mxe_reset_sync (
     end
   end
 
-  // Tester drives the reset directly in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Pass the raw reset in scan mode
+  // Written as an AND-OR, not a select, because a mapped select can repeat the raw reset in a redundant term that reaches the registers past the synchronizer in functional mode. A low rst_in_n also clears stage2, so both forms give the same reset.
+  assign rst_out_n = stage2 | (scan_mode & rst_in_n);
 
 endmodule
