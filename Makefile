@@ -36,7 +36,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-.PHONY: all synth equiv-synth equiv-place floorplan place test check-cases signoff-function ci
+.PHONY: all synth equiv-synth equiv-place equiv-final floorplan place test check-cases signoff-function ci
 all: synth
 
 # Synthesize
@@ -78,6 +78,14 @@ PLACE_NETLIST := $(BUILD)/equiv/place_netlist/$(TOP).v
 equiv-place: place
 	$(call write_layout_netlist,$(PLACE_DEF),$(PLACE_NETLIST))
 	$(call run_equivalence,$(BUILD_REAL)/equiv/place,$(PLACE_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
+
+# Prove the routed netlist, with scan held off
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST := $(BUILD)/equiv/final_netlist/$(TOP).v
+
+equiv-final: $(FINAL_DEF)
+	$(call write_layout_netlist,$(FINAL_DEF),$(FINAL_NETLIST))
+	$(call run_equivalence,$(BUILD_REAL)/equiv/final,$(FINAL_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
 
 # Checks beyond sign-off
 include scripts/checks.mk
