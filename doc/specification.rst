@@ -308,9 +308,10 @@ layout flow derives the die from the synthesized area in the same way.
 The first synthesis counted 34,430 cells at four matrices and 39,560 at six,
 and placement at six matrices gave 43,687 cells before the clock tree and
 hold repair (runs place-mc4 to place-mc6 in the runs record), so
-``MATRIX_COUNT`` is 6. Its 7,254 um2 of standard cells (scan flops counted) and 14,045 um2 of macros
-give a die of 268.92 um by 179.28 um (3:2) and a core of 264.60 um by
-174.96 um at 46% utilization at the floorplan.
+``MATRIX_COUNT`` is 6. Its 7,254 um2 of standard cells (scan flops
+counted) and 14,045 um2 of macros give a die of 268.92 um by 179.28 um
+(3:2) and a core of 264.60 um by 174.96 um at 46% utilization at the
+floorplan.
 
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
 core of at least 172 um. The SRAM inputs need 50 ps of hold at every corner
@@ -402,10 +403,21 @@ uncertainty. The placed runs replace them (see the runs record).
        setup and uncertainty
      - about 650 ps
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a73f8ad with ``MATRIX_COUNT`` = 6, a die of
+268.92 um by 179.28 um and 46% utilization at the floorplan. The last change
+before the freeze rewrote the reset synchronizers' scan bypass, after the
+sign-off crossing check had failed on the mapped select (see the runs
+record). Any later change to the RTL needs a reason from a report, a review
+or a failing test, and its commit names it.
+
 Sign-off
 --------
 
-``mxe`` is the only level. The block is flat because the one-cycle bypass
+``mxe`` is the only level. Flat timing across a hierarchy does not apply,
+because the block has no hardened partition. The block is flat because the one-cycle bypass
 loop and the column bus cross every lane slice, so no slice can be hardened
 apart without registering them. Its limits hold the clocks, port budgets,
 cell ceiling, drop limit, layers, macro powers and the throughput goal. The

@@ -71,6 +71,16 @@ decided something are beside this file.
      - 0
      - 22,532
      - 52,190
+   * - route-mc6b
+     - 1913423
+     - GDS
+     - +22.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 
+     - 52,551
 
 Records:
 
@@ -82,3 +92,5 @@ Records:
   margin.
 - ``route_mc6.rst``: the routed layout at six matrices, its SRAM clock
   leads, hold buffers and sign-off.
+- ``route_mc6b.rst``: the reset bypass that failed the crossing check, and
+  the second routed layout at six matrices.
