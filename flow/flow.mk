@@ -152,4 +152,7 @@ signoff-timing: $(FLOW_RESULTS)/6_final.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only slack,electrical -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/timing
 
 signoff: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS)
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS); \
+	status=$$?; \
+	$(MAKE) checks equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
+	exit $$status
