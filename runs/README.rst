@@ -79,7 +79,7 @@ decided something are beside this file.
      - +11.5
      - 0
      - 0
-     - 
+     - 22,345
      - 52,551
 
 Records:
@@ -94,3 +94,4 @@ Records:
   leads, hold buffers and sign-off.
 - ``route_mc6b.rst``: the reset bypass that failed the crossing check, and
   the second routed layout at six matrices.
+- ``signoff_mc6b.rst``: the full sign-off run on route-mc6b.
