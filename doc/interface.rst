@@ -578,5 +578,6 @@ any ring access, and ``configured`` becomes 1. Until then operations use
 Parameters
 ----------
 
-``MATRIX_COUNT`` (3 to 6) is the number of matrices. The build sets it, and
-the register file, the illegal-operation check and the bypass follow it.
+``MATRIX_COUNT`` (3 to 6) is the number of matrices, and it is 6 in this
+design. The register file, the illegal-operation check and the bypass
+follow it, so matrix numbers 6 and 7 are illegal.
