@@ -78,3 +78,13 @@ fill-window bank whose data nothing uses.
 
 Both stale rows are now removed. The only item left in the pending list is
 the project's own ``sram_clock_window``.
+
+Run signoff-mc6b2 repeated the whole run on the same layout without
+``--record``, with the two rows removed:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 269 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mxe: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
