@@ -6,7 +6,11 @@ floorplan, global placement with scan stitching, and detailed placement, at
 four threads. Every flow check passed: no unconstrained endpoint, no
 constraint that matches nothing, every macro legal, every supply pin
 connected. The die is 268.92 um by 179.28 um, with 46% utilization at the
-floorplan and 46.9% after detailed placement. Scan_en reaches all 10,042
+floorplan and 46.9% after detailed placement.
+
+.. image:: ../doc/images/mxe_placed.png
+   :alt: placed layout, run place-mc6
+ Scan_en reaches all 10,042
 scan-enable pins with at most 35 loads a net.
 
 .. list-table::
