@@ -113,8 +113,8 @@ if {$mxe_mode eq "flow"} {
 }
 
 # Bound the resets
-# rst_n and ring_rst_n are asserted asynchronously and released through two-stage synchronizers, so their paths to registers are bounded and hold is not checked
-# The outputs ANDed with a synchronized reset are left out, because their 4 ns budgets in shift and on the ring exceed the bound
+# rst_n and ring_rst_n reach only the clear pins of their synchronizers in functional mode, and the synchronized resets leave from registers, so these paths are bounded and hold is not checked
+# The outputs that scan mode passes from the raw resets are left out, because their 4 ns budgets in shift and on the ring exceed the bound
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 

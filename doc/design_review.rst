@@ -82,10 +82,13 @@ the testbench's own header.
        discards.
      - moderate
      - Every ready and valid output is ANDed after its register with the
-       synchronized reset, which falls asynchronously.
-     - assertion in every run: no handshake output is 1 at an edge while its
-       reset is low; runs ``reset`` and ``ring`` assert resets between edges
-       in mid-traffic
+       synchronized reset, so no port takes a transfer at an edge where the
+       logic behind it is in reset. A transfer one or two edges earlier is
+       lost with the pipeline. R19 made the synchronized reset fall only at
+       a clock edge.
+     - assertion in every run: every handshake output is 0 at each edge
+       where its domain is in reset; runs ``reset`` and ``ring`` assert
+       resets between edges in mid-traffic
    * - R8
      - A reset on one side of a handshake clears the request while the other
        side loads the data, or a second ring write changes the source under a
@@ -173,6 +176,51 @@ the testbench's own header.
      - ``scan_mode`` bypasses the reset synchronizers, so the tester drives
        the domain resets directly.
      - sign-off ``structure``; the scan shift simulation
+   * - R19
+     - The DMA streams with ``fill_valid`` and ``fill_ready`` high, and
+       ``rst_n`` alone falls between two edges. The AND with the
+       asynchronously cleared reset pulls ``fill_ready`` low inside the
+       DMA's setup window, so some bits of its beat counter advance and
+       others do not, and the DMA is not reset. ``op_ready`` and
+       ``cost_valid`` fail the same way. Static timing and RTL simulation
+       both pass.
+     - serious
+     - The synchronizer catches the reset in a flop that the input clears
+       and then synchronizes assertion and release through two more flops.
+       The last one drives the domain's registers and the port ANDs, so
+       every port output changes only after a clock edge, and its paths to
+       the ports are timed as register-to-output paths.
+     - assertion in every run: no handshake output changes between edges of
+       its clock; runs ``reset`` and ``ring``; sign-off timing and crossing
+       check of the routed layout
+   * - R20
+     - Non-default CONFIG is loaded and ``rst_n`` is low for 3 ns. A ring
+       side that waits for a status transition to resend CONFIG misses the
+       whole pulse between two ``ring_clk`` edges, and the shadow stays at
+       the default while CONFIG reads back the written value. A ring reset
+       alone would instead see a false release and send the defaults.
+     - serious
+     - Already in the design from R4. ``configured`` is a level that stays
+       0 from the main reset until a complete transfer arrives, and the ring
+       side sends whenever it reads 0. After a ring reset the node waits for
+       the synchronized copy, so it sends nothing while ``configured`` is 1.
+     - run ``reset``: pulses of 3 ns and of less than one cycle with
+       non-default CONFIG, then STATUS, CONFIG and a COST checked; a ring
+       reset alone, then a COST with the written shift
+   * - R21
+     - The aligner gives 16 samples of 8 bits in 128 bits, while the lanes
+       take eight 16-bit elements. Passed on unchanged, samples 10 and 20
+       form one element of 5130, which no crossbar select can split.
+     - serious
+     - Already in the design. A reference read gives eight samples, chosen
+       by ``ref_half``, each zero-extended to 16 bits. There is no packed
+       format, so a SAD over 16 samples takes two operations.
+     - run ``ops``: a typed window pattern with unequal neighbours and
+       samples above 127, read at both halves, unaligned offsets and a row
+       wrap, and multiplied by a tap of 1
+
+R19 to R21 come from a second reading of the plan after the first close,
+against the design as it then stood.
 
 Walked through without a fault: per-element bypass at distances 1, 2 and 3
 in both orientations, a column butterfly right after the last row pass, the

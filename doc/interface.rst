@@ -160,9 +160,11 @@ Handshakes
 ~~~~~~~~~~
 
 ``op_ready``, ``fill_ready``, ``coef_valid``, ``cost_valid`` and
-``ring_out_valid`` are 0 at every rising edge while their domain's reset
-input is low, including the first edge after it falls, because each is ANDed
-after its register with the domain's reset.
+``ring_out_valid`` change only just after a rising edge of their clock,
+never between edges, and a reset does not change that. Each is ANDed after
+its register with the domain's synchronized reset, which is itself a
+register of that clock (see Resets). In ``scan_mode`` the resets bypass the
+synchronizers, and this does not hold.
 
 ``op_valid`` and ``fill_valid`` may be raised and dropped at any time. The
 engine makes no assumption about data offered while valid is low, and the
@@ -393,7 +395,8 @@ one-cycle hold shows at the port only after two of them.
      - it is COMMIT and the drain is busy, or an earlier COMMIT has not yet
        finished write-back
    * - reset
-     - ``rst_n`` is low, and for at most four cycles after it rises
+     - the main domain is in reset (see Resets), and for at most five cycles
+       after ``rst_n`` rises
 
 Two vectors of one matrix share an element when they have the same
 orientation and number, or when they have different orientations. An ALU
@@ -417,6 +420,9 @@ at sample (``ref_y``, ``ref_x``) of the read window, and A[i] is sample
 ``i + 8*ref_half`` of the segment, zero-extended. The window is read as one
 line of 16384 samples in raster order, so a segment that runs past column 127
 continues at column 0 of the next row, and past row 127 at row 0.
+Every operation sees a reference read as these eight 16-bit elements. There
+is no packed format of 16 samples, so a SAD over a row of 16 samples takes
+two operations, one with each ``ref_half``.
 
 Reading a window that has not been completely filled since ``rst_n``
 returns what the banks hold, which is undefined, and sets the sticky bit
@@ -535,15 +541,29 @@ CONFIG is held in the ring domain and copied to a shadow in the main domain
 by a handshake. A write reaches the shadow within 12 ``ring_clk`` cycles, and
 operations accepted before it arrives use the old value. ``configured`` is 1
 while the shadow holds a copy of CONFIG received since the last ``rst_n``.
+It is 0 from the main domain's reset until a complete transfer has arrived,
+and the ring side sends CONFIG whenever it reads 0, so a main reset of any
+width is followed by a transfer. A ring reset alone sends nothing while
+``configured`` is 1, so the shadow keeps the written value.
 STATUS bits 2:0 are copies of sticky bits in the main domain, which only
 ``rst_n`` clears, and reach the register within 12 ``ring_clk`` cycles.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-synchronously inside the engine, each by two flops of its own clock. In
-``scan_mode`` the synchronizers are bypassed.
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Inside the engine
+each is caught at once by a flop that it clears, and both its assertion and
+its release then pass two more flops of the domain's clock. Number the
+domain clock's rising edges from the first one at least 50 ps after the
+input falls (F1, F2, ...) and after it rises (R1, R2, ...), because an input
+that changes closer to an edge may be seen one edge later. The domain's
+registers take their reset values at every edge from F3 to R3, and its ready
+and valid outputs are 0 at every edge from F3 until their registers set them
+again. A transfer at F1 or F2 is taken as usual and then lost to the reset,
+like any other operation in the pipeline. A low pulse of any width, even one
+that ends between two edges, is caught, and the registers then see at least
+one edge of reset. In ``scan_mode`` the synchronizers are bypassed and the
+domain follows its reset input directly.
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +586,9 @@ synchronously inside the engine, each by two flops of its own clock. In
      - all of the above
      - the register file, the accumulators and the banks' contents
 
-An operation that reaches write-back at the edge where ``rst_n`` is first
-seen low may still complete, and so may its register, buffer and
-accumulator writes. Later operations in the pipeline are discarded.
+An operation that reaches write-back at F3 may still
+complete, and so may its register, buffer and accumulator writes. Later
+operations in the pipeline are discarded.
 
 After ``rst_n`` ends, the ring side sends CONFIG to the shadow again without
 any ring access, and ``configured`` becomes 1. Until then operations use

@@ -206,13 +206,20 @@ The ring side sends CONFIG whenever the synchronized ``configured`` bit shows
 that the shadow has lost it, so a main reset of any length is repaired
 without a ring access.
 
-Each domain has its own reset input, asserted asynchronously and released by
-two flops of its clock in ``mxe_reset_sync``. ASAP7 scan flops have no
-asynchronous reset, so every other register takes the synchronized reset
-synchronously, and the synchronizer flops are the only asynchronous-reset
-flops. Every ready and valid output is ANDed after its register with its
-domain's synchronized reset, which falls asynchronously, so no port accepts
-or offers a transfer at the first edge after a reset is asserted.
+Each domain has its own reset input, which may fall and rise at any time.
+In ``mxe_reset_sync`` a flop that the input clears catches it at once, and
+two more flops of the domain's clock then synchronize both its assertion and
+its release. ASAP7 scan flops have no asynchronous reset, so every other
+register takes the synchronized reset synchronously, and the three
+synchronizer flops of each domain are the only asynchronous-reset flops.
+Every ready and valid output is ANDed after its register with the same
+synchronized reset, so each port output changes only just after a clock
+edge, and a neighbour that is still running never samples a reset edge
+inside its setup window. The domain's registers see the reset from the third
+edge after the input falls, and the ports are 0 from that edge on. A pulse
+shorter than a cycle is still caught by the first flop. In scan mode the
+input clears the two synchronizing flops as well, and the output follows the
+input directly.
 
 .. list-table::
    :header-rows: 1

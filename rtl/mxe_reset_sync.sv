@@ -7,22 +7,37 @@ module mxe_reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic catch_n;
+  logic meta_n;
+  logic domain_n;
+  logic test_clear_n;
 
-  // Assert at once, release after two edges
+  // Catch the reset at once, however short
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      catch_n <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      catch_n <= 1'b1;
     end
   end
 
-  // Pass the raw reset in scan mode
-  // Written as an AND-OR, not a select, because a mapped select can repeat the raw reset in a redundant term that reaches the registers past the synchronizer in functional mode. A low rst_in_n also clears stage2, so both forms give the same reset.
-  assign rst_out_n = stage2 | (scan_mode & rst_in_n);
+  // Synchronize both edges
+  // The domain's registers and the ready and valid ANDs at its ports take domain_n alone, so they change only after a clock edge and never while a neighbour samples them. The second flop resolves the asynchronous fall of catch_n as well as its release.
+  // The clear is held off in functional mode and lets the tester assert the domain reset directly in scan mode.
+  assign test_clear_n = rst_in_n | !scan_mode;
+
+  always_ff @(posedge clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
+      meta_n <= 1'b0;
+      domain_n <= 1'b0;
+    end else begin
+      meta_n <= catch_n;
+      domain_n <= meta_n;
+    end
+  end
+
+  // Pass the raw release in scan mode
+  // Written as an AND-OR, not a select, because a mapped select can repeat the raw reset in a redundant term that reaches the registers past the synchronizer in functional mode.
+  assign rst_out_n = domain_n | (scan_mode & rst_in_n);
 
 endmodule

@@ -97,19 +97,19 @@ what = "unread_input"
 names = ["op_data[0]", "op_data[1]", "op_data[2]", "op_data[3]", "op_data[4]"]
 reason = "the decoder ignores op_data bits 4 to 0 (Interface, Operations)"
 
-# Resets, asserted asynchronously and released through the two-stage synchronizers
+# Resets, caught by a cleared flop and synchronized at both edges
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is released through its own two-stage synchronizer, u_reset_sync on clk and u_ring_reset_sync on ring_clk"
+reason = "each reset clears only the first flop of its synchronizer, u_reset_sync on clk and u_ring_reset_sync on ring_clk, and two more flops of that clock synchronize its assertion and release"
 
 # In test mode scan_mode bypasses the reset synchronizers
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "scan_mode passes rst_n and ring_rst_n around the synchronizers, so that the tester drives the domain resets directly and holds them while it shifts"
+reason = "scan_mode passes rst_n and ring_rst_n around the synchronizers and lets them clear all three flops, so that the tester drives the domain resets directly and holds them while it shifts"
 
 # Request and acknowledge of the configuration and status handshakes
 [[crossing]]
