@@ -27,6 +27,7 @@ module mxe_tb;
   localparam int FILL_WAIT = 2;
   localparam int FILL_IDLE = 3;
   localparam int FILL_RATE = 4;
+  localparam int FILL_LITERAL = 5;
 
   // Operation flag bits
   localparam int HAS_COST = 0;
@@ -70,9 +71,18 @@ module mxe_tb;
   // - A fill_first beat that arrives while a window has taken 1 to 1023 beats sets fill_cut.
   // - An illegal operation with a_ref set sets only illegal, also on an unfilled window.
   // - rst_n returns cost_data to 0, since it clears the cost port.
-  // - The ring node takes bytes once both synchronizer flops have seen the release of
-  //   ring_rst_n and it has then seen an idle cycle. The bench starts a frame no sooner than
-  //   five ring_clk edges after the release.
+  // - Edges are numbered F1, F2, ... after a reset input falls and R1, R2, ... after it rises.
+  //   The domain is in reset at every edge that follows, two edges later, an edge that saw the
+  //   input low at any time since the edge before. This gives F3 to R3, and pulses close
+  //   together keep the domain in reset from the first F3 to the last R3.
+  // - An operation taken at F1 or F2 is lost with the pipeline, so the bench offers it again
+  //   after the reset and expects nothing from the lost copy. Fill beats and coefficient rows
+  //   taken at F1 or F2 are checked as usual and then dropped with the rest at F3.
+  // - "Five cycles after rst_n rises" lets op_ready stay low up to R6, the third edge after
+  //   the domain leaves reset.
+  // - The ring node acts on bytes at F1 and F2 and from R4 on, the latter once it has seen an
+  //   idle cycle. The bench starts a frame no sooner than five ring_clk edges after the
+  //   release.
   // - configured becomes 1 after both resets, whichever of them is released first.
 
   localparam realtime RING_PERIOD = 10.0;
@@ -138,6 +148,7 @@ module mxe_tb;
   int op_index = 0;
   int op_passed = 0;
   bit op_taken = 1'b0;
+  bit op_lost = 1'b0;
   longint accepted = 0;
   longint first_accept = -1;
   longint last_accept = -1;
@@ -155,9 +166,27 @@ module mxe_tb;
   bit commit_waiting = 1'b0;
 
   // Reset bookkeeping
+  bit main_low_seen = 1'b0;
+  bit [1:0] main_low_history = 2'b00;
   bit main_in_reset = 1'b0;
+  bit main_lost_edge = 1'b0;
+  bit main_reset_seen = 1'b0;
+  bit main_reset_pending = 1'b0;
+  int main_fall_edges = 0;
   int high_edges = 0;
+  bit ring_low_seen = 1'b0;
+  bit [1:0] ring_low_history = 2'b00;
+  bit ring_in_reset = 1'b0;
+  bit ring_reset_seen = 1'b0;
   int ring_high_edges = 0;
+  realtime clk_edge_time = -1.0;
+  realtime ring_edge_time = -1.0;
+  realtime rst_change_time = -1.0;
+  realtime ring_rst_change_time = -1.0;
+  longint lost_ops = 0;
+  longint lost_beats = 0;
+  longint lost_rows = 0;
+  longint reset_edges_checked = 0;
 
   // Fill stream and the fill unit as seen from the port
   bit fill_taken = 1'b0;
@@ -257,21 +286,52 @@ module mxe_tb;
     #(RING_DRIVE);
   endtask
 
+  // Tell whether a reset input changed less than 50 ps from a clock edge, in whole picoseconds
+  function automatic bit near_edge(input realtime gap);
+    return longint'(gap * 1000.0) < 50;
+  endfunction
+
+  // Note when the reset inputs change
+  // The edge numbering needs every change at least 50 ps away from an edge of the domain's clock.
+  always @(rst_n) begin
+    rst_change_time = $realtime;
+    if (!rst_n) main_low_seen = 1'b1;
+    if (started && clk_edge_time >= 0.0 && near_edge($realtime - clk_edge_time)) begin
+      fail($sformatf("rst_n changed %.3f ns after a clk edge", $realtime - clk_edge_time));
+    end
+  end
+
+  always @(ring_rst_n) begin
+    ring_rst_change_time = $realtime;
+    if (!ring_rst_n) ring_low_seen = 1'b1;
+    if (started && ring_edge_time >= 0.0 && near_edge($realtime - ring_edge_time)) begin
+      fail($sformatf("ring_rst_n changed %.3f ns after a ring_clk edge", $realtime - ring_edge_time));
+    end
+  end
+
   // Main-domain monitor
   always @(posedge clk) begin
+    clk_edge_time = $realtime;
     if (started) begin
       cycle++;
       op_taken = 1'b0;
+      op_lost = 1'b0;
       fill_taken = 1'b0;
-      if (!rst_n) begin
+      track_main_reset();
+      if (main_in_reset) begin
         check_in_reset();
-        if (!main_in_reset) begin
+        if (!main_reset_seen || high_edges > 0) begin
           flush_at_reset();
         end
-        main_in_reset = 1'b1;
+        main_reset_seen = 1'b1;
         high_edges = 0;
-      end else begin
-        main_in_reset = 1'b0;
+
+        // Let the traffic behind a reset go once the reset holds the ports
+        if (main_reset_pending && main_fall_edges >= 3) begin
+          main_reset_pending = 1'b0;
+          if (op_passed < op_index) op_passed = op_index;
+        end
+      end else if (main_reset_seen) begin
         if (high_edges < 1000000) begin
           high_edges++;
         end
@@ -284,20 +344,54 @@ module mxe_tb;
     end
   end
 
-  // No handshake output may be high at an edge while rst_n is low
-  task automatic check_in_reset();
-    if (op_ready !== 1'b0) fail("op_ready high while rst_n is low");
-    if (fill_ready !== 1'b0) fail("fill_ready high while rst_n is low");
-    if (coef_valid !== 1'b0) fail("coef_valid high while rst_n is low");
-    if (cost_valid !== 1'b0) fail("cost_valid high while rst_n is low");
+  // Place this edge against the reset input
+  task automatic track_main_reset();
+    bit low;
+    low = main_low_seen || !rst_n;
+    if (rst_change_time >= 0.0 && near_edge($realtime - rst_change_time)) begin
+      fail($sformatf("rst_n changed %.3f ns before a clk edge", $realtime - rst_change_time));
+    end
+    main_in_reset = main_low_history[1];
+    main_lost_edge = !main_in_reset && (low || main_low_history[0]);
+    main_low_history = {main_low_history[0], low};
+    main_low_seen = !rst_n;
+    if (main_fall_edges < 1000000) main_fall_edges++;
   endtask
 
-  // Drop what the reset cuts off. The cases treat the last 16 operations before a reset as
-  // possibly lost, so only their costs may be missing.
+  // Every handshake output is 0 at each edge from F3 to R3
+  task automatic check_in_reset();
+    reset_edges_checked++;
+    if (op_ready !== 1'b0) fail("op_ready not 0 at an edge in reset");
+    if (fill_ready !== 1'b0) fail("fill_ready not 0 at an edge in reset");
+    if (coef_valid !== 1'b0) fail("coef_valid not 0 at an edge in reset");
+    if (cost_valid !== 1'b0) fail("cost_valid not 0 at an edge in reset");
+  endtask
+
+  // Fail an output that changes away from an edge of its clock
+  // Each output is a register ANDed with the synchronized reset, so in zero-delay simulation it
+  // changes in the time step of a rising edge and at no other time.
+  task automatic check_output_time(input string name, input logic value, input realtime edge_time,
+                                   input string clock_name);
+    if ($realtime != edge_time) begin
+      fail($sformatf("%s changed to %b at %.3f ns, between %s edges (last edge at %.3f ns)", name,
+                     value, $realtime, clock_name, edge_time));
+    end
+  endtask
+
+  always @(op_ready) if (main_reset_seen) check_output_time("op_ready", op_ready, clk_edge_time, "clk");
+  always @(fill_ready) if (main_reset_seen) check_output_time("fill_ready", fill_ready, clk_edge_time, "clk");
+  always @(coef_valid) if (main_reset_seen) check_output_time("coef_valid", coef_valid, clk_edge_time, "clk");
+  always @(cost_valid) if (main_reset_seen) check_output_time("cost_valid", cost_valid, clk_edge_time, "clk");
+  always @(ring_out_valid) begin
+    if (ring_reset_seen) check_output_time("ring_out_valid", ring_out_valid, ring_edge_time, "ring_clk");
+  end
+
+  // Drop what the reset cuts off at F3. The cases treat the last 16 operations before a reset
+  // as possibly lost, so only their costs may be missing.
   task automatic flush_at_reset();
     for (int i = costs_seen; i < costs_expected; i++) begin
       if (!cost_optional[i]) begin
-        fail($sformatf("cost %0d was not sent before rst_n fell", i));
+        fail($sformatf("cost %0d was not sent before the reset took hold", i));
       end
     end
     costs_seen = costs_expected;
@@ -316,7 +410,11 @@ module mxe_tb;
     logic [23:0] flags;
     bit swap_cause;
     bit commit_cause;
-    if (op_valid && op_ready) begin
+    if (op_valid && op_ready && main_lost_edge) begin
+      op_taken = 1'b1;
+      op_lost = 1'b1;
+      lost_ops++;
+    end else if (op_valid && op_ready) begin
       op_taken = 1'b1;
       entry = op_program[op_index];
       flags = entry[119:96];
@@ -345,8 +443,8 @@ module mxe_tb;
       commit_cause = commit_waiting || cycle <= commit_release_cycle + 12 || cycle <= commit_recent_until;
       if (first_accept >= 0) low_in_stream++;
       low_counted++;
-      // rst_n rises just after an edge, so its four cycles end at the fifth edge
-      if (high_edges <= 5) begin
+      // The domain leaves reset after R3, and five cycles after rst_n rises end at R6
+      if (high_edges <= 3) begin
         low_reset++;
       end else if (swap_cause) begin
         low_swap++;
@@ -375,6 +473,7 @@ module mxe_tb;
     if (fill_valid && fill_ready) begin
       fill_taken = 1'b1;
       fill_accepted++;
+      if (main_lost_edge) lost_beats++;
       if (fill_mode == 2) begin
         fill_queue.push_back(fill_first);
       end else begin
@@ -383,8 +482,8 @@ module mxe_tb;
     end else if (!fill_ready) begin
       fill_low++;
 
-      // The interface bounds only op_ready after rst_n, so fill_ready gets eight cycles
-      if (!(high_edges <= 8 || fill_mode == 2 || cycle <= swap_done_cycle + 12)) begin
+      // The interface bounds only op_ready after rst_n, so fill_ready gets three cycles more
+      if (!(high_edges <= 6 || fill_mode == 2 || cycle <= swap_done_cycle + 12)) begin
         fail($sformatf("fill_ready low with no cause, window at beat %0d of %0d accepted, %0d beats waiting",
                        fill_count, fill_accepted, fill_queue.size()));
       end
@@ -423,6 +522,7 @@ module mxe_tb;
                            expected[127:0], expected[128], coef_data, coef_last));
           end
           rows_taken++;
+          if (main_lost_edge) lost_rows++;
           row_held = 1'b0;
           if (commit_waiting && rows_taken >= commit_wait_rows) begin
             commit_waiting = 1'b0;
@@ -460,50 +560,68 @@ module mxe_tb;
     end
   endtask
 
+  // Place this ring_clk edge against the ring reset input
+  task automatic track_ring_reset();
+    bit low;
+    low = ring_low_seen || !ring_rst_n;
+    if (ring_rst_change_time >= 0.0 && near_edge($realtime - ring_rst_change_time)) begin
+      fail($sformatf("ring_rst_n changed %.3f ns before a ring_clk edge", $realtime - ring_rst_change_time));
+    end
+    ring_in_reset = ring_low_history[1];
+    ring_low_history = {ring_low_history[0], low};
+    ring_low_seen = !ring_rst_n;
+  endtask
+
   // Ring monitor: each byte leaves exactly one ring_clk cycle after it arrives
   always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
     if (started) begin
-      if (!ring_rst_n) begin
-        if (ring_out_valid !== 1'b0) fail("ring_out_valid high while ring_rst_n is low");
-      end else if (ring_out_valid !== ring_expect_valid) begin
-        fail($sformatf("ring_out_valid is %0d, expected %0d", ring_out_valid, ring_expect_valid));
-      end else if (ring_expect_valid) begin
-        ring_bytes_checked++;
-        if (ring_out_data !== ring_expect_data) begin
-          fail($sformatf("ring byte %0d: expected %h, seen %h", ring_byte, ring_expect_data,
-                         ring_out_data));
-        end
-      end
-      ring_expect_valid = 1'b0;
-      if (!ring_rst_n) begin
-        ring_high_edges = 0;
+      track_ring_reset();
+      if (ring_in_reset) begin
+        reset_edges_checked++;
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid not 0 at a ring_clk edge in reset");
+        ring_reset_seen = 1'b1;
+        ring_expect_valid = 1'b0;
         ring_armed = 1'b0;
         ring_in_run = 1'b0;
-      end else begin
-        // The node acts once both flops of its reset synchronizer have seen the release
-        if (ring_high_edges >= 2) begin
-          if (!ring_in_valid) begin
-            ring_armed = 1'b1;
-            ring_in_run = 1'b0;
-          end else if (ring_armed) begin
-            ring_byte = ring_in_run ? ring_byte + 1 : 0;
-            ring_in_run = 1'b1;
-            ring_expect_valid = 1'b1;
-            ring_expect_data = ring_in_data;
-            if (ring_byte == 0) begin
-              ring_hop = ring_in_data;
-              ring_expect_data = ring_in_data - 8'd1;
-              frame_check = ring_frame_check;
-              frame_expect = ring_frame_expect;
-            end else if (ring_byte == 1) begin
-              ring_command = ring_in_data;
-            end else if (ring_byte == 2 && ring_hop == 8'd0 && !ring_command[7]) begin
-              if (!frame_check) fail("read frame for this node with no expected value");
-              ring_expect_data = frame_expect;
-            end
+      end else if (ring_reset_seen) begin
+        if (ring_out_valid !== ring_expect_valid) begin
+          fail($sformatf("ring_out_valid is %0d, expected %0d", ring_out_valid, ring_expect_valid));
+        end else if (ring_expect_valid) begin
+          ring_bytes_checked++;
+          if (ring_out_data !== ring_expect_data) begin
+            fail($sformatf("ring byte %0d: expected %h, seen %h", ring_byte, ring_expect_data,
+                           ring_out_data));
           end
         end
-        if (ring_high_edges < 1000000) ring_high_edges++;
+        ring_expect_valid = 1'b0;
+
+        // Follow the node, which also takes the bytes at F1 and F2
+        if (!ring_in_valid) begin
+          ring_armed = 1'b1;
+          ring_in_run = 1'b0;
+        end else if (ring_armed) begin
+          ring_byte = ring_in_run ? ring_byte + 1 : 0;
+          ring_in_run = 1'b1;
+          ring_expect_valid = 1'b1;
+          ring_expect_data = ring_in_data;
+          if (ring_byte == 0) begin
+            ring_hop = ring_in_data;
+            ring_expect_data = ring_in_data - 8'd1;
+            frame_check = ring_frame_check;
+            frame_expect = ring_frame_expect;
+          end else if (ring_byte == 1) begin
+            ring_command = ring_in_data;
+          end else if (ring_byte == 2 && ring_hop == 8'd0 && !ring_command[7]) begin
+            if (!frame_check) fail("read frame for this node with no expected value");
+            ring_expect_data = frame_expect;
+          end
+        end
+      end
+      if (!ring_rst_n) begin
+        ring_high_edges = 0;
+      end else if (ring_high_edges < 1000000) begin
+        ring_high_edges++;
       end
     end
   end
@@ -519,7 +637,7 @@ module mxe_tb;
         op_data = random_word();
       end
       next_cycle();
-      if (op_taken) break;
+      if (op_taken && !op_lost) break;
     end
     op_valid = 1'b0;
     op_data = random_word();
@@ -543,15 +661,21 @@ module mxe_tb;
     fill_valid = 1'b0;
   endtask
 
-  // Assert rst_n at a phase of the current cycle, hold it for whole cycles, release after an edge
-  task automatic pulse_main_reset(input int phase, input int hold, input int release_index);
+  // Assert rst_n at a phase of the current cycle, then release it after hold edges, or after
+  // width picoseconds when hold is 0
+  task automatic pulse_main_reset(input int phase, input int hold, input int width);
+    main_reset_pending = 1'b1;
+    main_fall_edges = 0;
     fork
       begin
         #(period * phase / 1000.0 - drive);
         rst_n = 1'b0;
-        if (op_passed < release_index) op_passed = release_index;
-        repeat (hold) @(posedge clk);
-        #(drive);
+        if (hold == 0) begin
+          #(width / 1000.0);
+        end else begin
+          repeat (hold) @(posedge clk);
+          #(drive);
+        end
         rst_n = 1'b1;
       end
     join_none
@@ -608,7 +732,7 @@ module mxe_tb;
             next_cycle();
           end
         end
-        RESET_MAIN: pulse_main_reset(int'(arg[31:16]), int'(arg[15:0]), op_index + 1);
+        RESET_MAIN: pulse_main_reset(int'(arg[31:16]), int'(arg[15:0]), int'(word[31:0]));
         RESET_RING: begin
           wait_ring_request(REQUEST_RESET, flags, arg, word);
           if (!flags[0]) begin
@@ -619,7 +743,7 @@ module mxe_tb;
           ring_both_asserted = 1'b0;
           wait_ring_request(REQUEST_BOTH, flags, arg, word);
           while (!ring_both_asserted) next_cycle();
-          pulse_main_reset(int'(arg[31:16]), int'(arg[15:0]), op_index + 1);
+          pulse_main_reset(int'(arg[31:16]), int'(arg[15:0]), 0);
         end
         RING: begin
           ring_request_index = op_index;
@@ -661,7 +785,11 @@ module mxe_tb;
         default: fail($sformatf("unknown program entry %0d at %0d", kind, op_index));
       endcase
       op_index++;
-      if (kind != RESET_MAIN && kind != RESET_BOTH && op_passed < op_index) op_passed = op_index;
+
+      // Hold back the fill stream behind a reset until the reset holds the ports
+      if (kind != RESET_MAIN && kind != RESET_BOTH && !main_reset_pending && op_passed < op_index) begin
+        op_passed = op_index;
+      end
     end
   endtask
 
@@ -690,6 +818,10 @@ module mxe_tb;
           repeat (int'(entry[31:0])) next_cycle();
         end
         FILL_RATE: fill_rate = int'(entry[15:0]);
+        FILL_LITERAL: begin
+          offer_beat({fill_program[index + 2], fill_program[index + 1]}, entry[55]);
+          index += 2;
+        end
         FILL_END: begin
           fill_valid = 1'b0;
           return;
@@ -864,6 +996,8 @@ module mxe_tb;
     $display("op_ready low cycles: reset %0d, multiply dependence %0d, swap %0d, commit %0d",
              low_reset, low_hold, low_swap, low_commit);
     $display("fill_ready low cycles: %0d", fill_low);
+    $display("taken at F1 or F2 and lost: operations %0d, beats %0d, rows %0d; edges in reset checked %0d",
+             lost_ops, lost_beats, lost_rows, reset_edges_checked);
     if (test_name == "workload") begin
       figure = real'(accepted) / real'(last_accept - first_accept + 1);
       $display("op_ready low between first and last acceptance: %0d", low_at_last_accept);

@@ -16,7 +16,7 @@ from mxe import (NOP, MOV, ADD, SUB, BFLY, MUL, MAC, SAD, ACCRD, COST, STORE,  #
 # Program entry kinds, shared with tb/mxe_tb.sv
 END, OPERATION, IDLE, DRAIN, SYNC_FILL, RESET_MAIN, RESET_RING, RESET_BOTH, RING, MODE, \
     HEADER, MARK, COUNT_LOW = range(13)
-FILL_END, FILL_BEATS, FILL_WAIT, FILL_IDLE, FILL_RATE = range(5)
+FILL_END, FILL_BEATS, FILL_WAIT, FILL_IDLE, FILL_RATE, FILL_LITERAL = range(6)
 
 # Operation flags
 HAS_COST, OPTIONAL_COST, HOLD, IS_SWAP, IS_COMMIT, IS_ILLEGAL = (1 << i for i in range(6))
@@ -40,6 +40,16 @@ WRITE = 0x80
 HALF_PEL = [-1, 4, -11, 40, 40, -11, 4, -1]
 QUARTER_PEL = [-1, 4, -10, 58, 17, -5, 1, 0]
 EXTREME_SAMPLES = [0, 1, 2, 127, 128, 129, 254, 255]
+
+# Typed samples for the reference load checks, by beat of the window
+TYPED_BEATS = {
+    0: [77, 5, 250, 133, 18, 201, 64, 139, 2, 177, 90, 228, 41, 160, 115, 255],
+    320: [10, 20, 200, 131, 7, 255, 0, 128, 64, 190, 33, 250, 1, 127, 99, 160],
+    321: [240, 3, 170, 45, 129, 88, 211, 16, 254, 72, 140, 9, 183, 56, 230, 21],
+    327: [17, 201, 42, 166, 95, 220, 12, 148, 77, 235, 30, 193, 60, 245, 5, 137],
+    328: [150, 11, 222, 66, 175, 38, 208, 90, 133, 25, 249, 48, 162, 14, 196, 81],
+    1023: [36, 187, 8, 226, 54, 145, 102, 252, 19, 171, 84, 213, 27, 158, 69, 243],
+}
 
 
 def mix32(x):
@@ -208,6 +218,19 @@ class Case:
                                 self.ordinal))
             self.ordinal += 1
 
+    def literal_beat(self, samples, first=False):
+        """One beat of 16 given samples, sample 0 first."""
+        if self.gated:
+            self.fill_wait()
+        data = 0
+        for j, sample in enumerate(samples):
+            data |= (sample & 0xFF) << (8 * j)
+        self.fill_program.append(FILL_LITERAL << 56 | int(first) << 55)
+        self.fill_program.append(data & ((1 << 64) - 1))
+        self.fill_program.append(data >> 64)
+        self.stream.append(("beat", data, first, self.ordinal))
+        self.ordinal += 1
+
     def window(self, seed, mode=0):
         self.beats(seed, 0, mxe.WINDOW_BEATS, True, mode)
 
@@ -305,14 +328,18 @@ class Case:
         self.transfer_pending = False
 
     # Ring frames
-    def ring(self, hop, command, data=0, trailing=0, cut=None, follow=False):
+    def ring(self, hop, command, data=0, trailing=0, cut=None, follow=False, expect=None):
         """cut is (byte, phase per mille, hold ring cycles): ring_rst_n falls during that byte.
-        follow sends the next frame right behind this one, after a single idle cycle."""
+        follow sends the next frame right behind this one, after a single idle cycle.
+        expect is the value that a read must return by the interface's rules."""
         flags = 0
-        expect = 0
+        read_value = 0
         arg = 0
         address = command & 0x7F
-        sampled = 3 + trailing if cut is None else cut[0]
+
+        # The node still takes the bytes at F1 and F2, the one during which the reset falls
+        # and the next
+        sampled = 3 + trailing if cut is None else cut[0] + 2
         if hop == 0 and sampled >= 3:
             if command & WRITE:
                 self.model.ring_write(address, data)
@@ -321,9 +348,12 @@ class Case:
             else:
                 if address == STATUS and not self.cut_is_settled():
                     raise AssertionError("%s: fill_cut may still change at a STATUS read" % self.name)
-                expect = self.model.ring_register(address)
+                read_value = self.model.ring_register(address)
                 flags |= CHECK_READ
-        word = hop | command << 8 | data << 16 | trailing << 24 | expect << 32
+        if expect is not None and (read_value != expect or not flags & CHECK_READ):
+            raise AssertionError("%s: register %02x reads %02x, %02x expected" % (
+                self.name, address, read_value, expect))
+        word = hop | command << 8 | data << 16 | trailing << 24 | read_value << 32
         if follow:
             flags |= FOLLOW
         if cut is not None:
@@ -336,12 +366,12 @@ class Case:
     def config_write(self, value):
         self.ring(0, WRITE | CONFIG, value)
 
-    def config_read(self):
-        self.ring(0, CONFIG)
+    def config_read(self, expect=None):
+        self.ring(0, CONFIG, expect=expect)
 
-    def status_check(self):
+    def status_check(self, expect=None):
         self.settle()
-        self.ring(0, STATUS)
+        self.ring(0, STATUS, expect=expect)
 
     # Resets
     def forget_uncertain(self):
@@ -384,9 +414,13 @@ class Case:
         self.previous = None
         self.store_next = 0
 
-    def reset_main(self, phase=500, hold=3):
+    def reset_main(self, phase=500, hold=3, width=0):
+        """rst_n falls at phase per mille of a cycle, and rises after hold edges, or after width
+        picoseconds if width is given."""
+        if width:
+            hold = 0
         self.main_reset_effect(len(self.entries) + 1)
-        self.entry(RESET_MAIN, 0, phase << 16 | hold, 0)
+        self.entry(RESET_MAIN, 0, phase << 16 | hold, width)
 
     def reset_ring(self, phase=500, hold=2, delay=0, wait=True):
         self.ring_reset_effect()
@@ -436,12 +470,48 @@ def start_with_window(c, seed, mode=0):
             c.op(encode(MOV, d=row(m, r), ref=(rng.randrange(128), rng.randrange(128), r & 1)))
 
 
+def typed_window(c, seed):
+    """Fill the fill window with the typed beats in their places and hashed beats between."""
+    if c.gated:
+        c.fill_wait()
+    gated, c.gated = c.gated, False
+    start = 0
+    for beat in sorted(TYPED_BEATS) + [mxe.WINDOW_BEATS]:
+        if beat > start:
+            c.beats(seed, start, beat - start, start == 0)
+        if beat < mxe.WINDOW_BEATS:
+            c.literal_beat(TYPED_BEATS[beat], beat == 0)
+        start = beat + 1
+    c.gated = gated
+
+
+def typed_segment(y, x, half):
+    """The eight elements of a reference read, taken from the typed beats."""
+    elements = []
+    for i in range(8):
+        sample = (128 * y + x + 8 * half + i) % mxe.WINDOW_SAMPLES
+        beat, j = divmod(sample, 16)
+        elements.append(TYPED_BEATS[beat][j])
+    return elements
+
+
 def setup_accumulators(c):
     """acc0 gets a negative sum and acc1 a positive one."""
     c.op(encode(MAC, a=row(0, 0), imm=-77, acc=0, acc_init=1))
     c.op(encode(MAC, a=row(0, 1), imm=-3, acc=0))
     c.op(encode(MAC, a=row(1, 0), imm=53, acc=1, acc_init=1))
     c.op(encode(MAC, a=row(1, 1), imm=9, acc=1))
+
+
+def shifted_cost(c, acc, shift):
+    """COST whose value is worked out here from the accumulator and the given cost_shift."""
+    total = sum(c.model.accumulators[acc])
+    expected = (total >> shift) & 0xFFFFFFFF
+    if shift and expected == total & 0xFFFFFFFF:
+        raise AssertionError("%s: the sum %d does not show cost_shift %d" % (c.name, total, shift))
+    c.cost_op(acc)
+    if c.costs[-1] != expected:
+        raise AssertionError("%s: cost %08x, %08x by the interface" % (c.name, c.costs[-1], expected))
 
 
 def scan_window(c, reference=(0, 0, 0), rows=range(128)):
@@ -827,6 +897,35 @@ def build_ops(c):
     for m in range(c.mc):
         c.observe_matrix(m)
     c.cost_op(0)
+
+    # Reference reads as eight zero-extended samples, against the typed beats
+    c.mark("refload")
+    typed_window(c, 8)
+    c.op(encode(SWAP))
+    expected = []
+    reads = [(40, 0, 0), (40, 0, 1), (40, 1, 0), (40, 5, 1), (40, 10, 0), (40, 117, 1),
+             (40, 120, 1), (40, 123, 0), (40, 127, 0), (40, 127, 1), (127, 113, 0),
+             (127, 118, 1), (127, 127, 1)]
+    for i, ref in enumerate(reads):
+        c.op(encode(MOV, d=row(s, i & 7), ref=ref))
+        c.store(row(s, i & 7))
+        expected.append(typed_segment(*ref))
+    c.op(encode(MOV, d=col(s, 6), ref=(40, 121, 0)))
+    c.store(col(s, 6))
+    expected.append(typed_segment(40, 121, 0))
+    for ref in ((40, 2, 1), (127, 126, 0)):
+        c.store(ref=ref)
+        expected.append(typed_segment(*ref))
+    for ref, tap in (((40, 3, 0), 1), ((40, 121, 1), 1), ((127, 120, 0), -1)):
+        c.op(encode(MUL, d=row(s, 0), ref=ref, imm=tap))
+        c.store(row(s, 0))
+        expected.append([tap * sample for sample in typed_segment(*ref)])
+    c.commit()
+    rows = c.coef[-len(expected):]
+    for (data, _), elements in zip(rows, expected):
+        if mxe.unpack_row(data) != elements:
+            raise AssertionError("%s: reference row %s, typed samples give %s" % (
+                c.name, mxe.unpack_row(data), elements))
     c.drain()
     c.status_check()
 
@@ -1419,6 +1518,33 @@ def build_reset(c):
     scan_window(c, rows=range(2, 128, 5))
     c.drain()
     c.status_check()
+
+    # CONFIG comes back after a main reset of any width, and a ring reset alone keeps the shadow
+    c.mark("cfgreset")
+    written = 0x0B
+    c.config_write(0xA0 | written)
+    c.settle()
+    c.config_read(expect=written)
+    setup_accumulators(c)
+    shifted_cost(c, 0, written)
+    shifted_cost(c, 1, written)
+    for phase, width in ((430, 3000), (300, 400)):
+        c.op(encode(BFLY, d=row(0, 0), a=row(0, 0), span=3))
+        c.drain()
+        c.status_check()
+        c.reset_main(phase=phase, width=width)
+        shifted_cost(c, 1, 0)
+        c.settle()
+        c.status_check(expect=0x08)
+        c.config_read(expect=written)
+        shifted_cost(c, 0, written)
+        shifted_cost(c, 1, written)
+        c.drain()
+    c.reset_ring(phase=650, hold=2)
+    c.config_read(expect=0x00)
+    c.settle()
+    shifted_cost(c, 0, written)
+    c.status_check(expect=0x08)
 
 
 def build(name, seed, matrix_count):
