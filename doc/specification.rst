@@ -413,12 +413,15 @@ uncertainty. The placed runs replace them (see the runs record).
 RTL freeze
 ----------
 
-The RTL is frozen at commit a73f8ad with ``MATRIX_COUNT`` = 6, a die of
+The RTL was frozen at commit a73f8ad with ``MATRIX_COUNT`` = 6, a die of
 268.92 um by 179.28 um and 46% utilization at the floorplan. The last change
-before the freeze rewrote the reset synchronizers' scan bypass, after the
+before that freeze rewrote the reset synchronizers' scan bypass, after the
 sign-off crossing check had failed on the mapped select (see the runs
-record). Any later change to the RTL needs a reason from a report, a review
-or a failing test, and its commit names it.
+record). One change followed it, at commit 00d110e: the reset synchronizers
+now synchronize assertion as well as release (Design review, R19), so the
+first close was built again from that commit. The die and the matrix count
+did not change. Any later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit names it.
 
 Sign-off
 --------
