@@ -81,6 +81,26 @@ decided something are beside this file.
      - 0
      - 22,345
      - 52,551
+   * - route-mc6c
+     - 00d110e
+     - GDS
+     - +40.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 22,544
+     - 52,629
+   * - route-sram1
+     - 99847d8, trial flow change
+     - GDS
+     - +38.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 22,544
+     - 52,629
 
 Records:
 
@@ -95,3 +115,7 @@ Records:
 - ``route_mc6b.rst``: the reset bypass that failed the crossing check, and
   the second routed layout at six matrices.
 - ``signoff_mc6b.rst``: the full sign-off run on route-mc6b.
+- ``route_mc6c.rst``: the reset synchronizers that now synchronize
+  assertion, the third routed layout at six matrices, and the trial run
+  route-sram1 on the SRAM clock window, which was not kept.
+- ``signoff_mc6c.rst``: the full sign-off run on route-mc6c.
