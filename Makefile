@@ -71,6 +71,9 @@ floorplan place:
 	@echo "$@: flow/flow.mk is missing"; exit 1
 endif
 
+# Hand-off views
+include flow/views.mk
+
 # Prove the netlist after global placement, with scan held off
 PLACE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 PLACE_NETLIST := $(BUILD)/equiv/place_netlist/$(TOP).v

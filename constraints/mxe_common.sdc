@@ -35,7 +35,10 @@ if {$mxe_mode eq "func"} {
 }
 
 # Set drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the drivers to the parent's own netlist, so that no arc counts one twice
+if {![info exists mxe_parent_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derate cells and nets

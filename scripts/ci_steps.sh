@@ -46,6 +46,7 @@ run_step floorplan-case make check-floorplan-case
 # Run the own checks and show each failing on its bad input
 run_step checks make checks
 run_step checks-case make checks-case
+run_step views-case make views-case
 
 # Check constraints and taps on the placed design
 run_step early make early

@@ -1,0 +1,74 @@
+# Hand-off views of a routed layout
+
+# The first close by default; VIEW_RESULTS and VIEW_OUT name another routed layout, such as the ECO's
+VIEW_RESULTS ?= $(FLOW_RESULTS)
+VIEW_OUT ?= $(BUILD)/views/base
+VIEW_CORNERS := SS TT FF
+
+# Kit views of one corner, in every Vt, with the SRAM models
+view_libs = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEW_OUT)"
+
+# Run one step of flow/views.tcl
+# $(1) step, $(2) corner, $(3) SDC, $(4) log
+define run_view_step
+	@mkdir -p $(VIEW_OUT)
+	MXE_VIEW_OUT=$(abspath $(VIEW_OUT)) MXE_VIEW_STEP=$(1) MXE_VIEW_CORNER=$(2) \
+	MXE_VIEW_DB=$(VIEW_RESULTS)/6_final.odb MXE_VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
+	MXE_VIEW_SDC=$(3) MXE_VIEW_LIBS="$(call view_libs,$(2))" \
+	$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@grep "^views:" $(4)
+endef
+
+# Copy the layout, the netlist and the parasitics that the final stage wrote
+$(VIEW_OUT)/mxe.gds: $(VIEW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_OUT)/mxe.def: $(VIEW_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_OUT)/mxe.v: $(VIEW_RESULTS)/6_final.def
+	$(call write_layout_netlist,$<,$@)
+
+$(VIEW_OUT)/mxe.spef: $(VIEW_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/6_final.spef $@
+
+# Abstract, constraints and timing models, each in a session of its own
+$(VIEW_OUT)/mxe.lef: $(VIEW_RESULTS)/6_final.def flow/views.tcl
+	$(call run_view_step,lef,SS,,$@.log)
+
+$(VIEW_OUT)/mxe_%.sdc: $(VIEW_RESULTS)/6_final.def flow/views.tcl $(SDC_FILES)
+	$(call run_view_step,sdc,SS,$(abspath constraints/mxe_$*.sdc),$@.log)
+
+$(VIEW_OUT)/mxe_%.lib: $(VIEW_RESULTS)/6_final.def flow/views.tcl $(SDC_FILES)
+	$(call run_view_step,lib,$*,$(abspath constraints/mxe_view.sdc),$@.log)
+
+# Pin order and keep-out, read from the routed DEF
+$(VIEW_OUT)/mxe_pins.csv: $(VIEW_RESULTS)/6_final.def scripts/pin_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_view.py $< $@
+
+# The view must reject a wire across the keep-out
+KEEPOUT_CASE := tests/cases/keepout_bad
+
+.PHONY: views-case
+views-case:
+	@echo "views-case: writing the view of $(KEEPOUT_CASE)/mxe.def, which must fail"
+	@mkdir -p $(BUILD)/views
+	@status=0; $(PYTHON) scripts/pin_view.py $(KEEPOUT_CASE)/mxe.def $(BUILD)/views/keepout_bad.csv || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "views-case: FAIL, exit status $$status, not 1"; exit 1; fi; \
+	echo "views-case: PASS, the wire across the keep-out was rejected"
