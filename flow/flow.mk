@@ -48,7 +48,8 @@ FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl final_chec
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
 .PHONY: floorplan place cts route final gds layout picture picture-routed \
-	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff
+	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
+	kit-late eco signoff-eco
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
@@ -142,7 +143,7 @@ check-floorplan-case:
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<
 
-# Sign-off of the final layout: structure and crossings, timing alone, then every check
+# Sign-off of the final layout: structure and crossings, timing alone, then every check, and the ECO's
 SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
 
 signoff-struct: $(FLOW_RESULTS)/6_final.def
@@ -155,4 +156,74 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS); \
 	status=$$?; \
 	$(MAKE) checks equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
+	$(MAKE) signoff-eco || exit 1; \
+	exit $$status
+
+# Late kit release, written from the installed kit outside the repository
+KIT_LATE := $(FLOW_ROOT)/build/kit_late
+KIT_LATE_LIB := $(KIT_LATE)/lib
+
+kit-late: $(KIT_LATE)/setRC.tcl
+
+$(KIT_LATE)/setRC.tcl: $(FLOW_ROOT)/scripts/late_kit.py
+	$(PYTHON) $(FLOW_ROOT)/scripts/late_kit.py $(KIT_LATE) --kit $(FLOW_HOME)/platforms/asap7
+
+# Kit update ECO on the first close's routed database, as flow variant eco
+ECO_VARIANT := eco
+ECO_WORK := $(FLOW_ROOT)/build/eco
+ECO_RESULTS := $(ECO_WORK)/results/asap7/mxe/$(ECO_VARIANT)
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/mxe/$(ECO_VARIANT)
+ECO_LOGS := $(ECO_WORK)/logs/asap7/mxe/$(ECO_VARIANT)
+ECO_NETLIST := $(ECO_WORK)/synth/mxe.v
+
+# Late Liberty of a corner (SS, TT or FF) in every Vt, with the SRAMs
+eco_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LATE_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
+
+ECO_BANNED := BUFx12f_* BUFx16f_* BUFx24_* XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL
+ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# The report and GDS steps of the flow read the late Liberty, rules and layer values
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	LIB_DIR=$(KIT_LATE_LIB) RCX_RULES=$(KIT_LATE)/rcx_patterns.rules \
+	LAYER_PARASITICS_FILE=$(FLOW_DIR)/eco_layers.tcl
+
+export MXE_KIT_LATE := $(KIT_LATE)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Swaps, repair, placement of the changed cells, routing and fill, and the synthesized
+# netlist with the same swaps
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def $(FLOW_NETLIST) $(KIT_LATE)/setRC.tcl \
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_layers.tcl $(FLOW_CONSTRAINTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco: log in $(ECO_LOGS)/6_0_eco.log"
+	@MXE_ECO_START=$(FLOW_RESULTS)/6_final.odb MXE_ECO_RESULTS=$(ECO_RESULTS) MXE_ECO_REPORTS=$(ECO_REPORTS) \
+	MXE_ECO_SYNTH=$(FLOW_NETLIST) MXE_ECO_SYNTH_OUT=$(ECO_NETLIST) \
+	MXE_ECO_SLOW_LIBS="$(call eco_libs,SS)" MXE_ECO_FAST_LIBS="$(call eco_libs,FF)" \
+	MXE_ECO_DONT_USE="$(FLOW_DONT_USE) $(ECO_BANNED)" MXE_ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(PNR_EXE) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1; \
+	status=$$?; grep -E '^eco( check)?:' $(ECO_LOGS)/6_0_eco.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; fi
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Extraction, final reports and the final DEF
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
+	$(ECO_FLOW_MAKE) do-6_report
+
+# GDS, merged with the cells' layouts
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-gds
+
+# Sign-off of the ECO, with the checks that sign-off does not make
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/eco; \
+	status=$$?; \
+	$(MAKE) check-eco || exit 1; \
 	exit $$status

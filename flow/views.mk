@@ -6,19 +6,24 @@ VIEW_OUT ?= $(BUILD)/views/base
 VIEW_CORNERS := SS TT FF
 
 # Kit views of one corner, in every Vt, with the SRAM models
+VIEW_LIB_DIR ?= $(KIT_LIB_DIR)
 view_libs = $(foreach vt,LVT RVT SLVT, \
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+  $(VIEW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(VIEW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 
 VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv)
 
-.PHONY: views
+.PHONY: views views-eco
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEW_OUT)"
+
+# The same views of the ECO's routed layout, timed with the late kit
+views-eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) views VIEW_RESULTS=$(ECO_RESULTS) VIEW_OUT=$(BUILD)/views/eco VIEW_LIB_DIR=$(KIT_LATE_LIB)
 
 # Run one step of flow/views.tcl
 # $(1) step, $(2) corner, $(3) SDC, $(4) log

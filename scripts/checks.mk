@@ -14,10 +14,11 @@ LAYOUT_DEFS = $(wildcard $(addprefix $(CHECK_LAYOUT)/,3_place.def 4_cts.def 5_ro
 LATEST_DEF = $(lastword $(LAYOUT_DEFS))
 
 .PHONY: checks checks-case check-scan check-scan-case check-xprop check-xprop-case \
-	check-slvt check-slvt-case count-banned count-banned-case
+	check-slvt check-slvt-case count-banned count-banned-case \
+	check-eco check-eco-banned check-eco-changes check-eco-changes-case check-keepout check-eco-keepout
 
-checks: check-scan check-xprop check-slvt count-banned
-checks-case: check-scan-case check-xprop-case check-slvt-case count-banned-case
+checks: check-scan check-xprop check-slvt count-banned check-keepout
+checks-case: check-scan-case check-xprop-case check-slvt-case count-banned-case check-eco-changes-case
 
 $(KIT_MODELS): scripts/kit_models.py $(BENCH_MODELS)
 	@$(PYTHON) scripts/kit_models.py --kit-dir $(KIT_VERILOG_DIR) --skip-from $(BENCH_MODELS) --output $@
@@ -119,3 +120,42 @@ count-banned:
 count-banned-case:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$@,$(PYTHON) scripts/count_banned.py $(BANNED_CASE)/mxe.v --max 0,$(CHECKS_DIR)/banned_case.log,$(BANNED_CASE)/expected_failures.txt)
+
+# Kit update ECO against the first close: no banned instance left, at most 5% of the
+# instances changed, and SRAMs, pins, outline and keep-out as they were
+ECO_DEF ?= $(if $(ECO_RESULTS),$(ECO_RESULTS),$(BUILD)/eco/results/asap7/$(TOP)/eco)/6_final.def
+ECO_START_DEF ?= $(CHECK_LAYOUT)/6_final.def
+ECO_CASE := tests/cases/eco_changes_bad
+ECO_CASE_DIR := $(CHECKS_DIR)/eco_changes_case
+
+check-eco: check-eco-banned check-eco-changes check-eco-keepout
+
+check-eco-banned:
+	$(call require_file,$@,$(ECO_DEF),run make eco)
+	@$(PYTHON) scripts/count_banned.py $(ECO_DEF) --max 0
+
+check-eco-changes:
+	$(call require_file,$@,$(ECO_START_DEF),run the layout)
+	$(call require_file,$@,$(ECO_DEF),run make eco)
+	@$(PYTHON) scripts/check_eco_changes.py $(ECO_START_DEF) $(ECO_DEF)
+
+# The committed case must be the generator's, so that it stays a test of today's check
+check-eco-changes-case:
+	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
+	@$(PYTHON) $(ECO_CASE)/make_case.py --out $(ECO_CASE_DIR) > /dev/null
+	@for file in start.def eco.def; do \
+	  cmp -s $(ECO_CASE_DIR)/$$file $(ECO_CASE)/$$file || { echo "$@: FAIL, $(ECO_CASE)/$$file differs from its generator"; exit 1; }; \
+	done
+	$(call expect_failure,$@,$(PYTHON) scripts/check_eco_changes.py $(ECO_CASE)/start.def $(ECO_CASE)/eco.def,$(ECO_CASE_DIR)/check.log,$(ECO_CASE)/expected_failures.txt)
+
+# No M1 to M4 wire across the keep-out, in the latest layout and in the ECO's. The final stage
+# drops the keep-out's routing blockages, so the ECO's router does not see them.
+check-keepout:
+	@test -n "$(LATEST_DEF)" || { echo "$@: FAIL, no placed or routed DEF in $(CHECK_LAYOUT); run the layout first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/pin_view.py $(LATEST_DEF) $(CHECKS_DIR)/pins.csv
+
+check-eco-keepout:
+	$(call require_file,$@,$(ECO_DEF),run make eco)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/pin_view.py $(ECO_DEF) $(CHECKS_DIR)/eco_pins.csv

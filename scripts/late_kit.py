@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+# Late kit release
+import argparse
+import gzip
+import os
+import re
+import shutil
+import sys
+
+BANNED_ANY_VT = ("BUFx12f", "BUFx16f", "BUFx24")
+BANNED_SLVT = ("XOR2xp5", "XOR2x1", "XOR2x2", "XNOR2xp5", "XNOR2x1", "XNOR2x2")
+VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+CORNERS = ("SS", "TT", "FF")
+LIBRARY_PARTS = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
+                 ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz"))
+
+# Wire capacitance factors by metal level; M8 to M10 keep the kit's values
+FACTORS = {1: 1.12, 2: 1.12, 3: 1.12, 4: 1.08, 5: 1.08, 6: 1.08, 7: 1.08}
+
+# Estimated wires. The signal value stands for wire on every layer from M2 to M7, so it
+# takes the higher factor to keep estimates before routing from falling below extraction.
+# Clock wire runs on M4 and above (the platform's lowest clock layer), so it takes theirs.
+SIGNAL_FACTOR = 1.12
+CLOCK_FACTOR = 1.08
+
+
+class KitError(Exception):
+    pass
+
+
+def banned_cells(vt):
+    tag = VT_TAGS[vt]
+    names = [f"{base}_ASAP7_75t_{tag}" for base in BANNED_ANY_VT]
+    if vt == "SLVT":
+        names += [f"{base}_ASAP7_75t_{tag}" for base in BANNED_SLVT]
+    return names
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as file:
+        return file.read()
+
+
+def write_text(path, text):
+    if path.endswith(".gz"):
+        with gzip.open(path, "wt", compresslevel=6) as file:
+            file.write(text)
+    else:
+        with open(path, "w") as file:
+            file.write(text)
+
+
+def group_end(text, start):
+    # Skip strings and comments, since Liberty text may hold braces there
+    depth = 0
+    index = text.index("{", start)
+    length = len(text)
+    while index < length:
+        char = text[index]
+        if char == '"':
+            index = text.index('"', index + 1)
+        elif text.startswith("/*", index):
+            index = text.index("*/", index) + 1
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    raise KitError("a cell group has no closing brace")
+
+
+def remove_cells(text, names):
+    # Remove each named cell group with its leading indent and trailing newline
+    removed = []
+    for name in names:
+        match = re.search(rf"^[ \t]*cell\s*\(\s*\"?{re.escape(name)}\"?\s*\)\s*\{{", text, re.M)
+        if not match:
+            continue
+        end = group_end(text, match.start())
+        if text[end:end + 1] == "\n":
+            end += 1
+        text = text[:match.start()] + text[end:]
+        removed.append(name)
+    return text, removed
+
+
+def write_liberty(kit, out):
+    lib_in = os.path.join(kit, "lib", "NLDM")
+    lib_out = os.path.join(out, "lib")
+    os.makedirs(lib_out, exist_ok=True)
+    for corner in CORNERS:
+        for vt in VT_TAGS:
+            wanted = banned_cells(vt)
+            found = []
+            for part, end in LIBRARY_PARTS:
+                name = f"asap7sc7p5t_{part}_{vt}_{corner}_nldm_{end}"
+                source = os.path.join(lib_in, name)
+                if not os.path.exists(source):
+                    raise KitError(f"{source} is missing")
+                text, removed = remove_cells(read_text(source), wanted)
+                left = [cell for cell in wanted if re.search(rf"cell\s*\(\s*\"?{cell}\"?\s*\)", text)]
+                if left:
+                    raise KitError(f"{name} still defines {', '.join(left)}")
+                if removed:
+                    note = f"/* Late release: removed {' '.join(removed)} */\n"
+                    text = note + text
+                write_text(os.path.join(lib_out, name), text)
+                found += removed
+                print(f"late_kit: {name}: removed {len(removed)} cells{': ' + ' '.join(removed) if removed else ''}")
+            missing = sorted(set(wanted) - set(found))
+            if missing:
+                raise KitError(f"{corner} {vt}: banned cells not found in the kit: {', '.join(missing)}")
+            print(f"late_kit: {corner} {vt}: {len(found)} banned cells removed")
+
+
+def scale_rules(kit, out):
+    # Rows of the OVER, UNDER, DIAGUNDER and OVERUNDER tables are distance, coupling,
+    # fringe and resistance, so columns 2 and 3 scale. RESOVER rows hold two distances
+    # in columns 1 and 2 and resistance in 4, and stay as they are.
+    source = os.path.join(kit, "rcx_patterns.rules")
+    lines = read_text(source).split("\n")
+    level = None
+    family = None
+    scaled = {}
+    header = re.compile(r"^Metal\s+(\d+)\s+(RESOVER|OVERUNDER|OVER|UNDER|DIAGUNDER)\b")
+    row = re.compile(r"^\s*[-\d.eE+]+(\s+[-\d.eE+]+){3}\s*$")
+    for index, line in enumerate(lines):
+        match = header.match(line)
+        if match:
+            level, family = int(match.group(1)), match.group(2)
+            continue
+        if line.startswith("END DIST"):
+            continue
+        if level in FACTORS and family != "RESOVER" and row.match(line):
+            values = line.split()
+            factor = FACTORS[level]
+            values[1] = f"{float(values[1]) * factor:.6g}"
+            values[2] = f"{float(values[2]) * factor:.6g}"
+            lines[index] = " ".join(values)
+            scaled[level] = scaled.get(level, 0) + 1
+    missing = sorted(set(FACTORS) - set(scaled))
+    if missing:
+        raise KitError(f"{source}: no capacitance rows for metal {', '.join(map(str, missing))}")
+    write_text(os.path.join(out, "rcx_patterns.rules"), "\n".join(lines))
+    for level in sorted(scaled):
+        print(f"late_kit: rcx_patterns.rules: M{level} coupling and fringe x{FACTORS[level]} in {scaled[level]} rows")
+
+
+def scale_layer_values(kit, out):
+    source = os.path.join(kit, "setRC.tcl")
+    lines = read_text(source).split("\n")
+    layer_rc = re.compile(r"^(set_layer_rc\s+-layer\s+M(\d+)\s.*-capacitance\s+)(\S+)(.*)$")
+    wire_rc = re.compile(r"^(set_wire_rc\s+-(signal|clock)\s.*-capacitance\s+)(\S+)(.*)$")
+    seen = set()
+    wires = set()
+    for index, line in enumerate(lines):
+        match = layer_rc.match(line)
+        if match and int(match.group(2)) in FACTORS:
+            level = int(match.group(2))
+            factor = FACTORS[level]
+            value = float(match.group(3)) * factor
+            lines[index] = f"{match.group(1)}{value:.6g}{match.group(4)}"
+            seen.add(level)
+            print(f"late_kit: setRC.tcl: M{level} capacitance {match.group(3)} x{factor} = {value:.6g}")
+            continue
+        match = wire_rc.match(line)
+        if match:
+            kind = match.group(2)
+            factor = SIGNAL_FACTOR if kind == "signal" else CLOCK_FACTOR
+            value = float(match.group(3)) * factor
+            lines[index] = f"{match.group(1)}{value:.6g}{match.group(4)}"
+            wires.add(kind)
+            print(f"late_kit: setRC.tcl: {kind} wire capacitance {match.group(3)} x{factor} = {value:.6g}")
+    missing = [f"M{level}" for level in sorted(set(FACTORS) - seen)] + sorted({"signal", "clock"} - wires)
+    if missing:
+        raise KitError(f"{source}: no capacitance for {', '.join(missing)}")
+    lines.insert(0, "# Late release: wire capacitance x1.12 on M1 to M3 and x1.08 on M4 to M7")
+    write_text(os.path.join(out, "setRC.tcl"), "\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the late kit release from the installed ASAP7 kit")
+    parser.add_argument("out", help="folder for the late kit, outside the repository")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"),
+                        help="installed ASAP7 platform folder")
+    args = parser.parse_args()
+
+    # Refuse a folder inside a work tree, since no kit file may enter the repository
+    out = os.path.realpath(args.out)
+    folder = out
+    while folder != os.path.dirname(folder):
+        if os.path.exists(os.path.join(folder, ".git")):
+            print(f"late_kit: FAIL, {out} lies inside the work tree {folder}")
+            return 1
+        folder = os.path.dirname(folder)
+    print(f"late_kit: reading {args.kit}, writing {out}")
+    staging = out + ".partial"
+    shutil.rmtree(staging, ignore_errors=True)
+    os.makedirs(staging)
+    try:
+        write_liberty(args.kit, staging)
+        scale_rules(args.kit, staging)
+        scale_layer_values(args.kit, staging)
+    except (KitError, OSError, ValueError) as error:
+        print(f"late_kit: FAIL, {error}")
+        shutil.rmtree(staging, ignore_errors=True)
+        return 1
+
+    # Replace the old kit only once the new one is whole
+    shutil.rmtree(out, ignore_errors=True)
+    os.rename(staging, out)
+    print(f"late_kit: PASS, late kit written to {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
