@@ -91,6 +91,16 @@ decided something are beside this file.
      - 0
      - 22,544
      - 52,629
+   * - eco-mc6c
+     - 4699121
+     - ECO on route-mc6c, GDS
+     - +24.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 22,544
+     - 52,648
    * - route-sram1
      - 99847d8, trial flow change
      - GDS
@@ -119,3 +129,5 @@ Records:
   assertion, the third routed layout at six matrices, and the trial run
   route-sram1 on the SRAM clock window, which was not kept.
 - ``signoff_mc6c.rst``: the full sign-off run on route-mc6c.
+- ``eco_mc6c.rst``: the kit update by ECO on route-mc6c and the sign-off of
+  ``mxe_eco``.
