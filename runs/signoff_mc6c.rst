@@ -97,3 +97,8 @@ SRAMs have no layout and count as black boxes in DRC and LVS. Power and drop
 rest on the typical-only SRAM model and the macro powers of the
 specification, so they are estimates. The two mutants that survive are the
 same as in signoff-mc6b and change no port.
+
+Run signoff-mc6c2 repeated the whole run after the timing views changed
+the shared constraint file (commit 949ede9) and the configuration was split
+into ``mxe.toml`` and ``mxe_common.toml`` (commit 4699121). It took 49
+minutes, gave ``SIGNOFF PASS mxe: 29 passed`` and the same figures.
