@@ -93,3 +93,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_row_ops_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 268.92 x 179.28 um, 3:2 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48100.0
+max = 48300.0
