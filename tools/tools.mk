@@ -78,7 +78,7 @@ export LAYOUT_TOOL_HOOKS ?= $(abspath tools/cts_skew.tcl)
 
 # A check simulation that runs longer than this fails
 CHECK_SIM_SECONDS ?= 600
-CHECK_SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS)
+CHECK_SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
 # Run a check bench in four states from X, with the cell models untimed
 # $(1) sources, $(2) bench top, $(3) include folder or empty, $(4) defines as NAME=VALUE,
