@@ -4,6 +4,36 @@ set results $::env(MXE_ECO_RESULTS)
 set reports $::env(MXE_ECO_REPORTS)
 file mkdir $results $reports
 
+# Read the banned cells, one master name or glob a line
+set banned_list $::env(MXE_BANNED_CELLS)
+set file [open $banned_list]
+set banned {}
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![regexp {^[A-Za-z0-9_*?]+$} $line]} {
+    error "eco: $banned_list: '$line' is not a cell name or glob of * and ?"
+  }
+  if {$line in $banned} {
+    error "eco: $banned_list: '$line' is listed twice"
+  }
+  lappend banned $line
+}
+close $file
+if {![llength $banned]} {
+  error "eco: $banned_list lists no cells"
+}
+puts "eco: [llength $banned] banned cell patterns from $banned_list"
+
+proc mxe_eco_banned {master} {
+  foreach pattern $::banned {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Read the late Liberty at both corners
 define_corners slow fast
 foreach corner {slow fast} {
@@ -12,9 +42,8 @@ foreach corner {slow fast} {
   }
 }
 # Check that the banned cells are gone from it
-set banned_pattern {^(BUFx12f|BUFx16f|BUFx24)_ASAP7_75t_(L|R|SL)$|^(XOR2|XNOR2)(x[0-9]+|xp[0-9]+)_ASAP7_75t_SL$}
 foreach cell [get_lib_cells -quiet *] {
-  if {[regexp $banned_pattern [get_name $cell]]} {
+  if {[mxe_eco_banned [get_name $cell]]} {
     error "eco: the late Liberty still holds the banned cell [get_name $cell]"
   }
 }
@@ -24,8 +53,51 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source [file join [file dirname [info script]] eco_layers.tcl]
 
+# Allowed cell of the same function for a banned one. Each buffer becomes a BUFx12, the
+# strongest allowed, which is narrower than every banned buffer and fits where it stands.
+# SLVT XOR2 and XNOR2 take their LVT twins, whose layout differs only in the implant.
+set replacements {
+  {^BUF\w+_ASAP7_75t_(L|R|SL)$} {BUFx12_ASAP7_75t_\1}
+  {^(XOR2|XNOR2)(\w+)_ASAP7_75t_SL$} {\1\2_ASAP7_75t_L}
+}
+
+proc mxe_eco_replacement {master} {
+  if {![mxe_eco_banned $master]} {
+    return ""
+  }
+  foreach {pattern target} $::replacements {
+    if {[regsub $pattern $master $target target]} {
+      if {[mxe_eco_banned $target]} {
+        error "eco: the replacement $target of $master is banned too"
+      }
+      return $target
+    }
+  }
+  error "eco: no replacement for the banned cell $master"
+}
+
+# Check that every pattern matches a kit cell and that each banned cell has a replacement in it
+set masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    lappend masters [$master getName]
+  }
+}
+foreach pattern $banned {
+  set matched [lsearch -all -inline -glob $masters $pattern]
+  if {![llength $matched]} {
+    error "eco: $banned_list: $pattern matches no cell of the kit"
+  }
+  foreach master $matched {
+    set target [mxe_eco_replacement $master]
+    if {[$db findMaster $target] eq "NULL"} {
+      error "eco: the replacement $target of $master is not in the kit"
+    }
+  }
+}
+
 # Keep the flow's choice of cells and bar the banned ones, which the late Liberty lacks anyway
-set_dont_use [get_lib_cells -quiet $::env(MXE_ECO_DONT_USE)]
+set_dont_use [get_lib_cells -quiet [concat $::env(MXE_ECO_DONT_USE) $banned]]
 
 # Name, master, place and orientation of every instance but fill
 proc mxe_eco_snapshot {} {
@@ -114,19 +186,6 @@ read_sdc $::env(MXE_SDC_FILE)
 set_propagated_clock [all_clocks]
 mxe_eco_extract eco_start
 
-# Allowed cell of the same function for a banned one. Each buffer becomes a BUFx12, the
-# strongest allowed, which is narrower than all three and fits where it stands. SLVT XOR2
-# and XNOR2 take their LVT twins, whose layout differs only in the implant.
-proc mxe_eco_replacement {master} {
-  if {[regexp {^(BUFx12f|BUFx16f|BUFx24)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
-    return BUFx12_ASAP7_75t_$vt
-  }
-  if {[regexp {^(XOR2|XNOR2)(x[0-9]+|xp[0-9]+)_ASAP7_75t_SL$} $master -> base size]} {
-    return $base${size}_ASAP7_75t_L
-  }
-  return ""
-}
-
 # Swap each banned instance
 set swaps {}
 foreach inst [$block getInsts] {
@@ -156,7 +215,7 @@ set file [open $::env(MXE_ECO_SYNTH)]
 set netlist [read $file]
 close $file
 set mapping {}
-foreach master [lsort -unique [regexp -all -inline {\m(?:BUFx12f|BUFx16f|BUFx24|XOR2x\w+|XNOR2x\w+)_ASAP7_75t_\w+\M} $netlist]] {
+foreach master [lsort -unique [regexp -all -inline {\m\w+_ASAP7_75t_\w+\M} $netlist]] {
   set target [mxe_eco_replacement $master]
   if {$target ne ""} {
     lappend mapping $master $target
@@ -255,7 +314,7 @@ foreach inst $changed {
 }
 set left {}
 foreach inst [$block getInsts] {
-  if {[regexp $banned_pattern [[$inst getMaster] getName]]} {
+  if {[mxe_eco_banned [[$inst getMaster] getName]]} {
     lappend left [$inst getName]
   }
 }

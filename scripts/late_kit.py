@@ -2,13 +2,14 @@
 # Late kit release
 import argparse
 import gzip
+import hashlib
 import os
 import re
 import shutil
 import sys
 
-BANNED_ANY_VT = ("BUFx12f", "BUFx16f", "BUFx24")
-BANNED_SLVT = ("XOR2xp5", "XOR2x1", "XOR2x2", "XNOR2xp5", "XNOR2x1", "XNOR2x2")
+from count_banned import BANNED_LIST, KIT_LEFS, ListError, read_banned
+
 VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 CORNERS = ("SS", "TT", "FF")
 LIBRARY_PARTS = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
@@ -28,12 +29,50 @@ class KitError(Exception):
     pass
 
 
-def banned_cells(vt):
-    tag = VT_TAGS[vt]
-    names = [f"{base}_ASAP7_75t_{tag}" for base in BANNED_ANY_VT]
-    if vt == "SLVT":
-        names += [f"{base}_ASAP7_75t_{tag}" for base in BANNED_SLVT]
-    return names
+def liberty_files():
+    for corner in CORNERS:
+        for vt in VT_TAGS:
+            for part, end in LIBRARY_PARTS:
+                yield corner, vt, f"asap7sc7p5t_{part}_{vt}_{corner}_nldm_{end}"
+
+
+def inputs(kit, banned):
+    # Every file that the release is written from, with the name its digest line shows
+    scripts = os.path.dirname(os.path.abspath(__file__))
+    files = [(os.path.join(scripts, name), name) for name in ("late_kit.py", "count_banned.py", "netlist_cells.py")]
+    files.append((banned, os.path.basename(banned)))
+    kit_files = [os.path.join("lef", name) for name in KIT_LEFS.values()]
+    kit_files += [os.path.join("lib", "NLDM", name) for _, _, name in liberty_files()]
+    kit_files += ["rcx_patterns.rules", "setRC.tcl"]
+    files += [(os.path.join(kit, name), name) for name in kit_files]
+    return files
+
+
+def write_digest(kit, banned, path):
+    # Rewrite the digest only when an input's content differs, so that make rebuilds on content alone
+    lines = []
+    for source, name in inputs(kit, banned):
+        digest = hashlib.sha256()
+        with open(source, "rb") as file:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{digest.hexdigest()}  {name}\n")
+    old = []
+    if os.path.exists(path):
+        with open(path) as file:
+            old = file.readlines()
+    if old == lines:
+        print(f"late_kit: {len(lines)} inputs unchanged since {path} was written")
+        return
+    if old:
+        changed = sorted(set(line.split()[1] for line in set(lines) - set(old)))
+        more = " ..." if len(changed) > 6 else ""
+        print(f"late_kit: {len(changed)} of {len(lines)} inputs changed: {' '.join(changed[:6])}{more}")
+    else:
+        print(f"late_kit: first digest of {len(lines)} inputs")
+    with open(path + ".partial", "w") as file:
+        file.writelines(lines)
+    os.replace(path + ".partial", path)
 
 
 def read_text(path):
@@ -87,13 +126,13 @@ def remove_cells(text, names):
     return text, removed
 
 
-def write_liberty(kit, out):
+def write_liberty(kit, out, banned):
     lib_in = os.path.join(kit, "lib", "NLDM")
     lib_out = os.path.join(out, "lib")
     os.makedirs(lib_out, exist_ok=True)
     for corner in CORNERS:
         for vt in VT_TAGS:
-            wanted = banned_cells(vt)
+            wanted = banned[VT_TAGS[vt]]
             found = []
             for part, end in LIBRARY_PARTS:
                 name = f"asap7sc7p5t_{part}_{vt}_{corner}_nldm_{end}"
@@ -183,10 +222,22 @@ def scale_layer_values(kit, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the late kit release from the installed ASAP7 kit")
-    parser.add_argument("out", help="folder for the late kit, outside the repository")
+    parser.add_argument("out", nargs="?", help="folder for the late kit, outside the repository")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"),
                         help="installed ASAP7 platform folder")
+    parser.add_argument("--banned", default=BANNED_LIST, help="list of banned cells, one glob a line")
+    parser.add_argument("--digest", metavar="FILE", help="only bring FILE, a digest of every input, up to date")
     args = parser.parse_args()
+    if (args.out is None) == (args.digest is None):
+        parser.error("give either the output folder or --digest")
+
+    if args.digest:
+        try:
+            write_digest(args.kit, args.banned, args.digest)
+        except OSError as error:
+            print(f"late_kit: FAIL, {error}")
+            return 1
+        return 0
 
     # Refuse a folder inside a work tree, since no kit file may enter the repository
     out = os.path.realpath(args.out)
@@ -196,15 +247,17 @@ def main():
             print(f"late_kit: FAIL, {out} lies inside the work tree {folder}")
             return 1
         folder = os.path.dirname(folder)
-    print(f"late_kit: reading {args.kit}, writing {out}")
+    print(f"late_kit: reading {args.kit} and {args.banned}, writing {out}")
     staging = out + ".partial"
     shutil.rmtree(staging, ignore_errors=True)
     os.makedirs(staging)
     try:
-        write_liberty(args.kit, staging)
+        banned = read_banned(args.banned, args.kit)
+        print(f"late_kit: {args.banned} bans {sum(len(names) for names in banned.values())} kit cells")
+        write_liberty(args.kit, staging, banned)
         scale_rules(args.kit, staging)
         scale_layer_values(args.kit, staging)
-    except (KitError, OSError, ValueError) as error:
+    except (KitError, ListError, OSError, ValueError) as error:
         print(f"late_kit: FAIL, {error}")
         shutil.rmtree(staging, ignore_errors=True)
         return 1
