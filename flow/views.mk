@@ -14,8 +14,11 @@ view_libs = $(foreach vt,LVT RVT SLVT, \
   $(VIEW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 
+# The ECO keeps the first close's chains and writes no chain files, so its views take them from there
+VIEW_SCAN_RESULTS ?= $(VIEW_RESULTS)
+
 VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv)
+	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv scan_chains.txt scan_order.txt)
 
 .PHONY: views views-eco
 views: $(VIEW_FILES)
@@ -23,7 +26,8 @@ views: $(VIEW_FILES)
 
 # The same views of the ECO's routed layout, timed with the late kit
 views-eco: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) views VIEW_RESULTS=$(ECO_RESULTS) VIEW_OUT=$(BUILD)/views/eco VIEW_LIB_DIR=$(KIT_LATE_LIB)
+	$(MAKE) views VIEW_RESULTS=$(ECO_RESULTS) VIEW_OUT=$(BUILD)/views/eco VIEW_LIB_DIR=$(KIT_LATE_LIB) \
+	  VIEW_SCAN_RESULTS=$(FLOW_RESULTS)
 
 # Run one step of flow/views.tcl
 # $(1) step, $(2) corner, $(3) SDC, $(4) log
@@ -66,6 +70,17 @@ $(VIEW_OUT)/mxe_%.lib: $(VIEW_RESULTS)/6_final.def flow/views.tcl $(SDC_FILES)
 $(VIEW_OUT)/mxe_pins.csv: $(VIEW_RESULTS)/6_final.def scripts/pin_view.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_view.py $< $@
+
+# Scan chains and their order, the order traced through the view's netlist before it is copied
+$(VIEW_OUT)/scan_chains.txt: $(VIEW_SCAN_RESULTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_OUT)/scan_order.txt: $(VIEW_SCAN_RESULTS)/scan_order.txt $(VIEW_SCAN_RESULTS)/scan_chains.txt $(VIEW_OUT)/mxe.v scripts/check_scan.py
+	@$(PYTHON) scripts/check_scan.py order --netlist $(VIEW_OUT)/mxe.v --chains $(VIEW_SCAN_RESULTS)/scan_chains.txt \
+	  --order $< > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@tail -1 $@.log
+	cp $< $@
 
 # The view must reject a wire across the keep-out
 KEEPOUT_CASE := tests/cases/keepout_bad
