@@ -1,4 +1,4 @@
-// Reset from X bench
+// Functional and scan-mode reset bench
 
 `timescale 1ns/1ps
 
@@ -11,9 +11,10 @@ module mxe_xprop_tb;
   always #1 clk = !clk;
   always #5.3 ring_clk = !ring_clk;
 
-  // Known inputs from the start, with both resets asserted
-  logic         rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  // Known inputs from the start, with both resets released
+  logic         rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
+  logic         scan_mode = 1'b0;
   logic         op_valid = 1'b0;
   logic [63:0]  op_data = '0;
   logic         fill_valid = 1'b0;
@@ -56,7 +57,7 @@ module mxe_xprop_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (17'd0),
     .scan_out       (scan_out)
   );
@@ -109,9 +110,13 @@ module mxe_xprop_tb;
     };
   end
 
-  // Samples of the control outputs, one line a clock edge
+  // Samples of the control outputs, one line a clock edge, with the rising edges since the domain's reset input last changed
   string response_path;
   int response;
+  string clk_phase = "before";
+  string ring_phase = "before";
+  int clk_edges = 0;
+  int ring_edges = 0;
   bit running = 1'b0;
   int operations = 0;
   int beats = 0;
@@ -119,21 +124,37 @@ module mxe_xprop_tb;
   int costs = 0;
   int ring_bytes = 0;
 
+  always @(posedge clk) clk_edges++;
+  always @(posedge ring_clk) ring_edges++;
+
   always @(negedge clk) begin
     if (response != 0) begin
-      $fwrite(response, "clk %s %b%b%b%b%b\n", running ? "run" : "reset",
+      $fwrite(response, "clk %s %0d %b%b%b%b%b\n", clk_phase, clk_edges,
               op_ready, fill_ready, coef_valid, coef_last, cost_valid);
     end
-    rows += (coef_valid === 1'b1 && coef_ready === 1'b1);
-    costs += (cost_valid === 1'b1);
+    rows += (running && coef_valid === 1'b1 && coef_ready === 1'b1);
+    costs += (running && cost_valid === 1'b1);
   end
 
   always @(negedge ring_clk) begin
     if (response != 0) begin
-      $fwrite(response, "ring %s %b\n", running ? "run" : "reset", ring_out_valid);
+      $fwrite(response, "ring %s %0d %b\n", ring_phase, ring_edges, ring_out_valid);
     end
-    ring_bytes += (ring_out_valid === 1'b1);
+    ring_bytes += (running && ring_out_valid === 1'b1);
   end
+
+  // Record every flop of a netlist at a falling edge of clk, where no flop changes
+  task automatic record_flops(input string name);
+`ifdef XPROP_FLOPS
+    $fwrite(response, "flops %s ", name);
+    write_flops(response);
+    $fwrite(response, "\n");
+`endif
+  endtask
+
+`ifdef XPROP_FLOPS
+  `include "xprop_flops.svh"
+`endif
 
   // Offer each operation until taken
   task automatic run_operations();
@@ -196,24 +217,78 @@ module mxe_xprop_tb;
     end
   end
 
+  // Reset cycles of the ring clock, held and then idle after release
+  localparam int HOLD_RING_CYCLES = 8;
+  localparam int SETTLE_RING_CYCLES = 24;
+
+  string start_state = "x";
+
   initial begin
     if (!$value$plusargs("response=%s", response_path)) begin
       $fatal(1, "xprop_tb: +response= is required");
     end
+    void'($value$plusargs("scan_mode=%b", scan_mode));
+    void'($value$plusargs("start=%s", start_state));
     response = $fopen(response_path, "w");
     if (response == 0) begin
       $fatal(1, "xprop_tb: cannot open %s", response_path);
     end
+    $fwrite(response, "run %s %s\n", scan_mode ? "scan" : "functional", start_state);
 
-    // Hold both resets for four ring cycles, then release the ring side first
+    // Load every flop with a random state for random:SEED, or leave it at X
+    if (start_state != "x") begin
+`ifdef XPROP_FLOPS
+      int seed;
+      if ($sscanf(start_state, "random:%d", seed) != 1) begin
+        $fatal(1, "xprop_tb: +start=%s is neither x nor random:SEED", start_state);
+      end
+      process::self().srandom(seed);
+      load_random_flops();
+`else
+      $fatal(1, "xprop_tb: a random start needs the flop list of a netlist");
+`endif
+    end
+
+    // Run from the start state before any reset
     repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge clk);
-    running = 1'b1;
-    $display("xprop_tb: both resets released at %0t", $time);
 
+    // Assert the ring reset, then the main reset, each well clear of its own clock's edges
+    #0.25;
+    ring_rst_n = 1'b0;
+    ring_edges = 0;
+    ring_phase = "held";
+    @(negedge clk);
+    #0.25;
+    rst_n = 1'b0;
+    clk_edges = 0;
+    clk_phase = "held";
+    $display("xprop_tb: both resets asserted at %0t with scan_mode %b, start %s", $time, scan_mode, start_state);
+    repeat (HOLD_RING_CYCLES) @(negedge ring_clk);
+    @(negedge clk);
+    record_flops("held");
+
+    // Release them in the same order
+    @(negedge ring_clk);
+    #0.25;
+    ring_rst_n = 1'b1;
+    ring_edges = 0;
+    ring_phase = "release";
+    @(negedge clk);
+    #0.25;
+    rst_n = 1'b1;
+    clk_edges = 0;
+    clk_phase = "release";
+    $display("xprop_tb: both resets released at %0t", $time);
+    repeat (SETTLE_RING_CYCLES) @(negedge ring_clk);
+    @(negedge clk);
+    record_flops("idle");
+
+    // Leave test mode, then run traffic
+    #0.25;
+    scan_mode = 1'b0;
+    clk_phase = "run";
+    ring_phase = "run";
+    running = 1'b1;
     repeat (16) @(negedge clk);
     fork
       run_operations();
