@@ -21,6 +21,7 @@ module mxe_tb;
   localparam int HEADER = 10;
   localparam int MARK = 11;
   localparam int COUNT_LOW = 12;
+  localparam int RESET_SCAN = 13;
 
   localparam int FILL_END = 0;
   localparam int FILL_BEATS = 1;
@@ -35,6 +36,18 @@ module mxe_tb;
   localparam int HOLD = 2;
   localparam int IS_SWAP = 3;
   localparam int IS_COMMIT = 4;
+  localparam int LATENCY_START = 6;
+  localparam int LATENCY_BASE = 7;
+  localparam int LATENCY_BYPASS = 8;
+  localparam int LATENCY_REFERENCE = 9;
+
+  // Latency probes, each a COST at the end of a burst that starts on an idle port
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_BASE = 1;
+  localparam int PROBE_BYPASS = 2;
+  localparam int PROBE_REFERENCE = 3;
+  localparam int BYPASS_ISSUE_LIMIT = 1;
+  localparam int REFERENCE_LATENCY_LIMIT = 4;
 
   // Ring frame flag bits
   localparam int CHECK_READ = 0;
@@ -84,10 +97,15 @@ module mxe_tb;
   //   idle cycle. The bench starts a frame no sooner than five ring_clk edges after the
   //   release.
   // - configured becomes 1 after both resets, whichever of them is released first.
+  // - In scan mode the domain follows its reset input directly, so the handshake outputs drop as
+  //   the input falls, and the domain is in reset at exactly the edges where the input is low.
+  // - An operation offered to an idle port enters decode at the edge that accepts it, so a
+  //   reference row reaches the lanes four edges after its load is accepted.
 
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime RING_OFFSET = 3.37;
   localparam realtime RING_DRIVE = 2.0;
+  localparam realtime SHIFT_PERIOD = 10.0;
 
   // Ports
   logic clk = 1'b0;
@@ -210,6 +228,20 @@ module mxe_tb;
   longint cost_accept_cycle [COST_DEPTH];
   logic [31:0] cost_last = '0;
 
+  // Latency probes
+  int cost_probe [COST_DEPTH];
+  longint cost_burst_cycle [COST_DEPTH];
+  longint cost_burst_ops [COST_DEPTH];
+  longint burst_cycle = -1;
+  longint burst_accepted = 0;
+  longint base_latency = -1;
+  longint worst_bypass = -1;
+  longint worst_reference = -1;
+
+  // Clock and scan state
+  realtime clk_half = 0.5;
+  int scan_resets = 0;
+
   // Ring driver and monitor
   int ring_request = REQUEST_NONE;
   logic [63:0] ring_request_word = '0;
@@ -217,6 +249,7 @@ module mxe_tb;
   logic [23:0] ring_request_flags = '0;
   int ring_request_index = 0;
   bit ring_both_asserted = 1'b0;
+  bit ring_parked = 1'b0;
   bit ring_frame_check = 1'b0;
   logic [7:0] ring_frame_expect = '0;
   bit ring_armed = 1'b0;
@@ -353,6 +386,12 @@ module mxe_tb;
     end
     main_in_reset = main_low_history[1];
     main_lost_edge = !main_in_reset && (low || main_low_history[0]);
+
+    // Follow rst_n directly in scan mode, where the synchronizer is bypassed
+    if (scan_mode) begin
+      main_in_reset = !rst_n;
+      main_lost_edge = 1'b0;
+    end
     main_low_history = {main_low_history[0], low};
     main_low_seen = !rst_n;
     if (main_fall_edges < 1000000) main_fall_edges++;
@@ -378,12 +417,21 @@ module mxe_tb;
     end
   endtask
 
-  always @(op_ready) if (main_reset_seen) check_output_time("op_ready", op_ready, clk_edge_time, "clk");
-  always @(fill_ready) if (main_reset_seen) check_output_time("fill_ready", fill_ready, clk_edge_time, "clk");
-  always @(coef_valid) if (main_reset_seen) check_output_time("coef_valid", coef_valid, clk_edge_time, "clk");
-  always @(cost_valid) if (main_reset_seen) check_output_time("cost_valid", cost_valid, clk_edge_time, "clk");
+  // The resets bypass their synchronizers in scan mode, where this does not hold
+  always @(op_ready) begin
+    if (main_reset_seen && !scan_mode) check_output_time("op_ready", op_ready, clk_edge_time, "clk");
+  end
+  always @(fill_ready) begin
+    if (main_reset_seen && !scan_mode) check_output_time("fill_ready", fill_ready, clk_edge_time, "clk");
+  end
+  always @(coef_valid) begin
+    if (main_reset_seen && !scan_mode) check_output_time("coef_valid", coef_valid, clk_edge_time, "clk");
+  end
+  always @(cost_valid) begin
+    if (main_reset_seen && !scan_mode) check_output_time("cost_valid", cost_valid, clk_edge_time, "clk");
+  end
   always @(ring_out_valid) begin
-    if (ring_reset_seen) check_output_time("ring_out_valid", ring_out_valid, ring_edge_time, "ring_clk");
+    if (ring_reset_seen && !scan_mode) check_output_time("ring_out_valid", ring_out_valid, ring_edge_time, "ring_clk");
   end
 
   // Drop what the reset cuts off at F3. The cases treat the last 16 operations before a reset
@@ -422,9 +470,18 @@ module mxe_tb;
       if (first_accept < 0) first_accept = cycle;
       last_accept = cycle;
       low_at_last_accept = low_in_stream;
+      if (flags[LATENCY_START]) begin
+        burst_cycle = cycle;
+        burst_accepted = accepted;
+      end
       if (flags[HAS_COST]) begin
         cost_optional[costs_expected] = flags[OPTIONAL_COST];
         cost_accept_cycle[costs_expected] = cycle;
+        cost_probe[costs_expected] = flags[LATENCY_BASE] ? PROBE_BASE :
+                                     flags[LATENCY_BYPASS] ? PROBE_BYPASS :
+                                     flags[LATENCY_REFERENCE] ? PROBE_REFERENCE : PROBE_NONE;
+        cost_burst_cycle[costs_expected] = burst_cycle;
+        cost_burst_ops[costs_expected] = accepted - burst_accepted;
         costs_expected++;
       end
       if (flags[HOLD]) hold_until = cycle + 8;
@@ -552,12 +609,42 @@ module mxe_tb;
           fail($sformatf("cost %0d sent %0d cycles after its COST", costs_seen,
                          cycle - cost_accept_cycle[costs_seen]));
         end
+        if (cost_probe[costs_seen] != PROBE_NONE) measure_latency(costs_seen);
         costs_seen++;
       end
       cost_last = cost_data;
     end else if (cost_data !== cost_last) begin
       fail($sformatf("cost_data changed from %h to %h without cost_valid", cost_last, cost_data));
     end
+  endtask
+
+  // Time a burst from its first acceptance to the cost port, less one cycle for each operation
+  // after the first. A burst that issues one operation per cycle then takes the base latency.
+  task automatic measure_latency(input int index);
+    longint elapsed;
+    longint latency;
+    elapsed = cycle - cost_burst_cycle[index];
+    latency = elapsed - cost_burst_ops[index];
+    case (cost_probe[index])
+      PROBE_BASE: begin
+        if (base_latency >= 0 && latency != base_latency) begin
+          fail($sformatf("cost %0d took %0d cycles from an idle port, an earlier one %0d", index, latency,
+                         base_latency));
+        end
+        base_latency = latency;
+      end
+      PROBE_BYPASS: begin
+        if (base_latency < 0) fail("bypass burst timed before any base burst");
+        if (1 + latency - base_latency > worst_bypass) worst_bypass = 1 + latency - base_latency;
+      end
+      default: begin
+        // The row is in the lanes at the fourth edge after decode. The accumulator takes it one
+        // edge later, the COST right behind loads the cost register two edges after that, and
+        // the bench sees the register one edge later again.
+        if (cost_burst_ops[index] != 1) fail($sformatf("reference burst of cost %0d is not two operations", index));
+        if (elapsed - 4 > worst_reference) worst_reference = elapsed - 4;
+      end
+    endcase
   endtask
 
   // Place this ring_clk edge against the ring reset input
@@ -568,6 +655,7 @@ module mxe_tb;
       fail($sformatf("ring_rst_n changed %.3f ns before a ring_clk edge", $realtime - ring_rst_change_time));
     end
     ring_in_reset = ring_low_history[1];
+    if (scan_mode) ring_in_reset = !ring_rst_n;
     ring_low_history = {ring_low_history[0], low};
     ring_low_seen = !ring_rst_n;
   endtask
@@ -681,6 +769,81 @@ module mxe_tb;
     join_none
   endtask
 
+  // Assert and release both resets in scan mode, as a tester does, with the clocks at the shift
+  // period. Capture cycles come last, so that a stitched netlist loads its reset values after
+  // the shifts have overwritten its flops.
+  task automatic reset_in_scan_mode(input int shift_cycles);
+    bit traffic;
+    logic [2:0] offered;
+    logic sending;
+
+    // Enter test mode with every port idle, after any frame that the ring driver has begun
+    traffic = ring_traffic;
+    ring_traffic = 1'b0;
+    op_valid = 1'b0;
+    repeat (2) ring_next();
+    while (ring_in_valid || ring_request != REQUEST_NONE) ring_next();
+    next_cycle();
+    scan_mode = 1'b1;
+    clk_half = SHIFT_PERIOD / 2;
+    repeat (2) next_cycle();
+
+    // Cut a passing frame with ring_rst_n between edges, and see ring_out_valid drop at once
+    ring_parked = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'd9;
+    ring_next();
+    ring_in_data = 8'h02;
+    ring_next();
+    ring_in_data = 8'($urandom);
+    ring_next();
+    sending = ring_out_valid;
+    ring_rst_n = 1'b0;
+    #(0.1);
+    $display("cycle %0d: ring_rst_n asserted in scan mode with ring_out_valid %b", cycle, sending);
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid not 0 right after ring_rst_n fell in scan mode");
+
+    // Assert rst_n between edges, and see the handshake outputs drop at once
+    @(posedge clk);
+    #(0.4 * SHIFT_PERIOD);
+    offered = {op_ready, fill_ready, coef_valid};
+    rst_n = 1'b0;
+    #(0.1);
+    $display("cycle %0d: rst_n asserted in scan mode with op_ready %b, fill_ready %b, coef_valid %b", cycle,
+             offered[2], offered[1], offered[0]);
+    if (op_ready !== 1'b0) fail("op_ready not 0 right after rst_n fell in scan mode");
+    if (fill_ready !== 1'b0) fail("fill_ready not 0 right after rst_n fell in scan mode");
+    if (coef_valid !== 1'b0) fail("coef_valid not 0 right after rst_n fell in scan mode");
+    if (cost_valid !== 1'b0) fail("cost_valid not 0 right after rst_n fell in scan mode");
+
+    // Shift and capture with both resets held
+    for (int burst = 0; burst < 2; burst++) begin
+      scan_en = 1'b1;
+      repeat (shift_cycles) next_cycle();
+      scan_en = 1'b0;
+      repeat (2) next_cycle();
+    end
+
+    // Release the ring side first, with the frame still passing, which the node must ignore
+    // until it sees an idle cycle
+    ring_next();
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    #(0.4 * SHIFT_PERIOD);
+    rst_n = 1'b1;
+    repeat (4) ring_next();
+    ring_in_valid = 1'b0;
+    ring_parked = 1'b0;
+
+    // Leave test mode once both synchronizers have caught up
+    clk_half = period / 2;
+    repeat (8) next_cycle();
+    scan_mode = 1'b0;
+    ring_traffic = traffic;
+    scan_resets++;
+    $display("cycle %0d: back in functional mode", cycle);
+  endtask
+
   task automatic wait_ring_request(input int kind, input logic [23:0] flags, input logic [31:0] arg,
                                    input logic [63:0] word);
     while (ring_request != REQUEST_NONE) next_cycle();
@@ -733,6 +896,7 @@ module mxe_tb;
           end
         end
         RESET_MAIN: pulse_main_reset(int'(arg[31:16]), int'(arg[15:0]), int'(word[31:0]));
+        RESET_SCAN: reset_in_scan_mode(int'(arg));
         RESET_RING: begin
           wait_ring_request(REQUEST_RESET, flags, arg, word);
           if (!flags[0]) begin
@@ -963,8 +1127,10 @@ module mxe_tb;
       end else if (ring_traffic && ring_may_start() && $urandom_range(99) < 30) begin
         send_random_frame();
       end else begin
-        ring_in_valid = 1'b0;
-        ring_in_data = 8'($urandom);
+        if (!ring_parked) begin
+          ring_in_valid = 1'b0;
+          ring_in_data = 8'($urandom);
+        end
         ring_next();
       end
     end
@@ -998,6 +1164,22 @@ module mxe_tb;
     $display("fill_ready low cycles: %0d", fill_low);
     $display("taken at F1 or F2 and lost: operations %0d, beats %0d, rows %0d; edges in reset checked %0d",
              lost_ops, lost_beats, lost_rows, reset_edges_checked);
+    if (scan_resets > 0) $display("resets in scan mode: %0d", scan_resets);
+    if (base_latency >= 0) $display("COST latency from an idle port: %0d cycles", base_latency);
+    if (worst_bypass >= 0) begin
+      $display("FIGURE bypass_issue_cycles %0d", worst_bypass);
+      if (worst_bypass > BYPASS_ISSUE_LIMIT) begin
+        fail($sformatf("a dependent ALU operation issued %0d cycles after its producer, limit %0d", worst_bypass,
+                       BYPASS_ISSUE_LIMIT));
+      end
+    end
+    if (worst_reference >= 0) begin
+      $display("FIGURE reference_latency_cycles %0d", worst_reference);
+      if (worst_reference > REFERENCE_LATENCY_LIMIT) begin
+        fail($sformatf("a reference row reached the lanes %0d cycles after its load issued, limit %0d",
+                       worst_reference, REFERENCE_LATENCY_LIMIT));
+      end
+    end
     if (test_name == "workload") begin
       figure = real'(accepted) / real'(last_accept - first_accept + 1);
       $display("op_ready low between first and last acceptance: %0d", low_at_last_accept);
@@ -1015,6 +1197,7 @@ module mxe_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("period_ns=%f", period));
     drive = 0.2 * period;
+    clk_half = period / 2;
     void'($urandom(seed));
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     $display("mxe_tb: case %s, seed %0d, clk period %.3f ns", case_name, seed, period);
@@ -1030,7 +1213,7 @@ module mxe_tb;
     started = 1'b1;
 
     fork
-      forever #(period / 2) clk = ~clk;
+      forever #(clk_half) clk = ~clk;
       begin
         #(RING_OFFSET);
         forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;

@@ -11,15 +11,17 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import mxe  # noqa: E402
 from mxe import (NOP, MOV, ADD, SUB, BFLY, MUL, MAC, SAD, ACCRD, COST, STORE,  # noqa: E402
-                 COMMIT, SWAP, Ambiguous, Engine, Op, encode, multiply_dependence)
+                 COMMIT, SWAP, Ambiguous, Engine, Op, encode, multiply_dependence,
+                 shares_element)
 
 # Program entry kinds, shared with tb/mxe_tb.sv
 END, OPERATION, IDLE, DRAIN, SYNC_FILL, RESET_MAIN, RESET_RING, RESET_BOTH, RING, MODE, \
-    HEADER, MARK, COUNT_LOW = range(13)
+    HEADER, MARK, COUNT_LOW, RESET_SCAN = range(14)
 FILL_END, FILL_BEATS, FILL_WAIT, FILL_IDLE, FILL_RATE, FILL_LITERAL = range(6)
 
 # Operation flags
-HAS_COST, OPTIONAL_COST, HOLD, IS_SWAP, IS_COMMIT, IS_ILLEGAL = (1 << i for i in range(6))
+HAS_COST, OPTIONAL_COST, HOLD, IS_SWAP, IS_COMMIT, IS_ILLEGAL, LATENCY_START, LATENCY_BASE, \
+    LATENCY_BYPASS, LATENCY_REFERENCE = (1 << i for i in range(10))
 
 # Ring frame flags
 CHECK_READ, CUT, FOLLOW = 1, 2, 4
@@ -147,7 +149,8 @@ class Case:
         self.side_entry(DRAIN, arg=timeout)
 
     # Operations
-    def op(self, word, expect_hold=None):
+    def op(self, word, expect_hold=None, timing=0):
+        """timing holds the latency flags that the bench uses to time a burst."""
         o = Op(word)
         legal = o.legal(self.mc)
         if self.early:
@@ -160,8 +163,10 @@ class Case:
         if expect_hold is not None and hold != expect_hold:
             raise AssertionError("%s: unexpected multiply dependence %s" % (self.name, o))
         cost, rows = self.model.execute(word)
-        flags = 0
+        flags = timing
         arg = 0
+        if timing & (LATENCY_BASE | LATENCY_BYPASS | LATENCY_REFERENCE) and cost is None:
+            raise AssertionError("%s: a timed burst must end with a COST" % self.name)
         if cost is not None:
             flags |= HAS_COST
             self.costs.append(cost)
@@ -378,7 +383,7 @@ class Case:
         count = 0
         for i in range(len(self.entries) - 1, 0, -1):
             kind, flags, arg, word = self.entries[i]
-            if kind in (DRAIN, RING, RESET_MAIN, RESET_BOTH, HEADER):
+            if kind in (DRAIN, RING, RESET_MAIN, RESET_BOTH, RESET_SCAN, HEADER):
                 break
             if kind == IDLE and arg >= 20:
                 break
@@ -430,6 +435,18 @@ class Case:
         self.ring_reset_effect()
         self.main_reset_effect(len(self.entries) + 1)
         self.entry(RESET_BOTH, 0, phase << 16 | hold, ring_hold)
+
+    def reset_scan(self, shift_cycles=24):
+        """Both resets in scan mode. The shifts overwrite the register file, the accumulators and
+        every flop that drives an SRAM, so none of the state that a reset keeps is relied on."""
+        self.ring_reset_effect()
+        self.main_reset_effect(len(self.entries) + 1)
+        m = self.model
+        m.registers = [[[None] * 8 for _ in range(8)] for _ in range(self.mc)]
+        m.accumulators = [[None] * 8 for _ in range(2)]
+        m.windows = [[None] * mxe.WINDOW_SAMPLES for _ in range(2)]
+        m.buffers = [[None] * mxe.BUFFER_ROWS for _ in range(2)]
+        self.entry(RESET_SCAN, 0, shift_cycles, 0)
 
     # Output files
     def write(self, folder):
@@ -512,6 +529,24 @@ def shifted_cost(c, acc, shift):
     c.cost_op(acc)
     if c.costs[-1] != expected:
         raise AssertionError("%s: cost %08x, %08x by the interface" % (c.name, c.costs[-1], expected))
+
+
+def timed_chain(c, words, acc=0):
+    """ALU operations on an idle port, each reading the one before, then a timed COST."""
+    c.idle(12)
+    for i, word in enumerate(words):
+        if i and not any(shares_element(read, Op(words[i - 1]).destination())
+                         for read in Op(word).register_reads()):
+            raise AssertionError("%s: %s does not read the result before it" % (c.name, Op(word)))
+        c.op(word, expect_hold=False, timing=LATENCY_START if i == 0 else 0)
+    c.op(encode(COST, acc=acc), expect_hold=False, timing=LATENCY_BYPASS)
+
+
+def timed_reference(c, word, acc):
+    """A reference accumulate on an idle port with a timed COST right behind it."""
+    c.idle(12)
+    c.op(word, expect_hold=False, timing=LATENCY_START)
+    c.op(encode(COST, acc=acc), expect_hold=False, timing=LATENCY_REFERENCE)
 
 
 def scan_window(c, reference=(0, 0, 0), rows=range(128)):
@@ -939,6 +974,32 @@ def build_hazard(c):
     setup_accumulators(c)
     s = c.scratch
     other = 2 if c.mc > 3 else 1
+
+    # Latencies at the cost port: a lone COST, dependent ALU chains and reference accumulates
+    c.mark("latency")
+    c.idle(12)
+    c.op(encode(COST, acc=0), timing=LATENCY_START | LATENCY_BASE)
+    timed_chain(c, [encode(ADD, d=row(s, 0), a=row(1, 0), b=row(other, 1)),
+                    encode(SUB, d=row(s, 1), a=row(other, 2), b=row(s, 0)),
+                    encode(BFLY, d=col(s, 2), a=row(s, 1), span=0),
+                    encode(ADD, d=row(s, 3), a=col(s, 2), b=row(1, 3)),
+                    encode(SUB, d=row(s, 4), a=row(0, 4), b=col(s, 3)),
+                    encode(BFLY, d=row(s, 5), a=row(s, 4), span=2),
+                    encode(MOV, d=col(s, 6), a=row(s, 5)),
+                    encode(ADD, d=row(s, 7), ref=(40, 77, 1), b=col(s, 6))])
+    timed_chain(c, [encode(MOV, d=col(s, 1), a=row(other, 2)),
+                    encode(BFLY, d=col(s, 1), a=col(s, 1), span=1),
+                    encode(ADD, d=col(s, 4), a=col(s, 1), b=col(s, 1)),
+                    encode(SUB, d=row(s, 2), a=row(0, 6), b=col(s, 4)),
+                    encode(BFLY, d=row(s, 6), a=row(s, 2), span=1),
+                    encode(SUB, d=col(s, 7), a=col(s, 6), b=row(1, 7))], acc=1)
+    for i, (y, x, half) in enumerate([(12, 0, 0), (12, 5, 1), (63, 13, 0), (77, 121, 1),
+                                      (127, 127, 0), (127, 118, 1)]):
+        if i & 1:
+            timed_reference(c, encode(MAC, ref=(y, x, half), imm=-93 + 31 * i, acc=0, acc_init=1), 0)
+        else:
+            timed_reference(c, encode(SAD, ref=(y, x, half), b=row(1, i), acc=1, acc_init=1), 1)
+    c.observe_matrix(s)
 
     def producer(kind, dest, step):
         if kind == "mov":
@@ -1545,6 +1606,52 @@ def build_reset(c):
     c.settle()
     shifted_cost(c, 0, written)
     c.status_check(expect=0x08)
+
+    # Both resets in scan mode clear every sticky bit, CONFIG and its shadow, the window and
+    # buffer state and the drain, with no functional reset after them
+    c.mark("scan")
+    c.mode(RING_TRAFFIC, 0)
+    old_shift = 0x06
+    c.op(encode(MOV, d=row(s, 0), ref=(3, 4, 0)))
+    c.op(encode(BFLY, d=row(0, 0), a=row(0, 0), span=3))
+    c.window(95, 1)
+    c.op(encode(SWAP))
+    c.beats(96, 0, 400, True)
+    c.beats(97, 0, 20, True)
+    c.sync_all_beats()
+    c.config_write(old_shift)
+    c.settle()
+    shifted_cost(c, 0, old_shift)
+    if not c.costs[-1]:
+        raise AssertionError("%s: the cost before the scan reset is 0, like the one after it" % c.name)
+    c.mode(COEF_READY, READY_LOW)
+    for r in range(4):
+        c.store(row(1, r))
+    c.commit()
+    c.status_check(expect=0x0F)
+    c.config_read(expect=old_shift)
+    c.idle(40)
+    c.reset_scan()
+    c.mode(COEF_READY, READY_HIGH)
+    c.settle()
+    c.status_check(expect=0x08)
+    c.config_read(expect=0x00)
+    c.ring(0, 0x00, expect=mxe.ID_VALUE)
+    c.op(encode(MOV, d=row(s, 0), ref=(9, 70, 1)))
+    c.status_check(expect=0x0A)
+    c.beats(98, 600, 3, False)
+    start_with_window(c, 99, 0)
+    setup_accumulators(c)
+    for acc in (0, 1):
+        total = sum(c.model.accumulators[acc])
+        if total >> old_shift == total:
+            raise AssertionError("%s: the sum %d does not show the old cost_shift" % (c.name, total))
+        shifted_cost(c, acc, 0)
+    for r in range(3):
+        c.store(row(2, r))
+    c.commit()
+    c.drain()
+    c.status_check(expect=0x0A)
 
 
 def build(name, seed, matrix_count):
