@@ -12,6 +12,17 @@ proc mxe_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Keep-out routing blockages on M1 to M4
+proc mxe_keepout_obstructions {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign $::mxe_keepout x1 y1 x2 y2
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [mxe_dbu $x1] [mxe_dbu $y1] [mxe_dbu $x2] [mxe_dbu $y2]
+  }
+}
+
 proc mxe_write_def {name} {
   set path [file join $::env(RESULTS_DIR) $name]
   write_def $path

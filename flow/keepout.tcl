@@ -10,10 +10,7 @@ lassign $::mxe_keepout x1 y1 x2 y2
 create_blockage -region [list $x1 $y1 $x2 $y2]
 
 # No routing on M1 to M4
-foreach layer {M1 M2 M3 M4} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [mxe_dbu $x1] [mxe_dbu $y1] [mxe_dbu $x2] [mxe_dbu $y2]
-}
+mxe_keepout_obstructions
 
 # Cut the rows one row beyond the keep-out, so that no rail runs along its edge
 set row_height [mxe_dbu 0.27]

@@ -82,13 +82,18 @@ $(VIEW_OUT)/scan_order.txt: $(VIEW_SCAN_RESULTS)/scan_order.txt $(VIEW_SCAN_RESU
 	@tail -1 $@.log
 	cp $< $@
 
-# The view must reject a wire across the keep-out
-KEEPOUT_CASE := tests/cases/keepout_bad
+# The view must reject a wire across the keep-out, and a keep-out without its routing blockages
+KEEPOUT_CASES := keepout_bad:"M3 wire in the keep-out" keepout_unblocked:"no M4 routing blockage over the keep-out"
 
 .PHONY: views-case
 views-case:
-	@echo "views-case: writing the view of $(KEEPOUT_CASE)/mxe.def, which must fail"
 	@mkdir -p $(BUILD)/views
-	@status=0; $(PYTHON) scripts/pin_view.py $(KEEPOUT_CASE)/mxe.def $(BUILD)/views/keepout_bad.csv || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "views-case: FAIL, exit status $$status, not 1"; exit 1; fi; \
-	echo "views-case: PASS, the wire across the keep-out was rejected"
+	@for entry in $(KEEPOUT_CASES); do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  echo "views-case: writing the view of tests/cases/$$case/mxe.def, which must fail"; \
+	  status=0; $(PYTHON) scripts/pin_view.py tests/cases/$$case/mxe.def $(BUILD)/views/$$case.csv \
+	    > $(BUILD)/views/$$case.log 2>&1 || status=$$?; cat $(BUILD)/views/$$case.log; \
+	  if [ $$status -ne 1 ]; then echo "views-case: FAIL, exit status $$status, not 1"; exit 1; fi; \
+	  grep -q "FAIL, .*$$fault" $(BUILD)/views/$$case.log || { echo "views-case: FAIL, '$$fault' was not reported"; exit 1; }; \
+	done; \
+	echo "views-case: PASS, both keep-out faults were rejected"

@@ -119,6 +119,12 @@ def main():
         return 1
     failed = False
     for _, x1, y1, x2, y2 in keepouts:
+        for layer in KEEPOUT_LAYERS:
+            covered = [b for b in design["blockages"]
+                       if b[0] == layer and b[1] <= x1 and b[2] <= y1 and b[3] >= x2 and b[4] >= y2]
+            if not covered:
+                print(f"pin_view: FAIL, the DEF has no {layer} routing blockage over the keep-out")
+                failed = True
         inside = [w for w in design["wires"] if w[4] > x1 and w[2] < x2 and w[5] > y1 and w[3] < y2]
         rows.append(["keepout", "no cells, no wires on " + " ".join(KEEPOUT_LAYERS), "", "", "", "", "", x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu])
         print(f"pin_view: keep-out ({x1 / dbu:.3f}, {y1 / dbu:.3f}) to ({x2 / dbu:.3f}, {y2 / dbu:.3f}) um, "

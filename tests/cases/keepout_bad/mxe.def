@@ -13,7 +13,11 @@ PINS 1 ;
         + LAYER M4 ( -21 -72 ) ( 21 72 )
         + PLACED ( 130000 72 ) N ;
 END PINS
-BLOCKAGES 1 ;
+BLOCKAGES 5 ;
+    - LAYER M1 RECT ( 82134 82080 ) ( 97134 97080 ) ;
+    - LAYER M2 RECT ( 82134 82080 ) ( 97134 97080 ) ;
+    - LAYER M3 RECT ( 82134 82080 ) ( 97134 97080 ) ;
+    - LAYER M4 RECT ( 82134 82080 ) ( 97134 97080 ) ;
     - PLACEMENT RECT ( 82134 82080 ) ( 97134 97080 ) ;
 END BLOCKAGES
 NETS 1 ;
