@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] sram_clocks.tcl]
 
 set block [ord::get_db_block]
 
+# Put the keep-out's routing blockages back into the final DEF. The flow's final report
+# takes them out before it writes the DEF, though the database keeps them.
+mxe_load_floorplan
+if {[llength [$block getObstructions]] == 0} {
+  mxe_keepout_obstructions
+}
+mxe_write_def 6_final.def
+
 # Extracted wires at each corner, since one read_spef leaves the fast corner's hold a few ps off
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final.spef]
@@ -21,6 +29,10 @@ tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -gr
 tee -file $timing -append -quiet {report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance}}
 puts "flow: final, [join [split [exec head -3 $timing] \n] {, }]"
 
+# List the endpoints within 50 ps of a hold miss, for the hold margin's derivation
+set endpoints [file join $::env(REPORTS_DIR) 6_mxe_hold_endpoints.rpt]
+tee -file $endpoints -quiet {report_checks -path_delay min -corner fast -group_path_count 40000 -slack_max 50 -format end}
+
 set report [file join $::env(REPORTS_DIR) 6_mxe_sram_clocks.rpt]
 file delete $report
 lassign [mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, on extracted wires"] late early
@@ -30,6 +42,39 @@ if {[llength $late]} {
 }
 if {[llength $early]} {
   puts "flow check: SRAM clocks more than $::mxe_sram_lead_max ps ahead of a driver: $early"
+}
+
+# Read the barred cells and find them among the kit's
+set banned_list $::env(MXE_BANNED_CELLS)
+set file [open $banned_list]
+set patterns {}
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![regexp {^[A-Za-z0-9_*?]+$} $line]} {
+    error "flow: $banned_list: '$line' is not a cell name or glob of * and ?"
+  }
+  lappend patterns $line
+}
+close $file
+if {![llength $patterns]} {
+  error "flow: $banned_list lists no cells"
+}
+set kit_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    lappend kit_masters [$master getName]
+  }
+}
+set barred_masters {}
+foreach pattern $patterns {
+  set matched [lsearch -all -inline -glob $kit_masters $pattern]
+  if {![llength $matched]} {
+    error "flow: $banned_list: $pattern matches no cell of the kit"
+  }
+  foreach master $matched {
+    dict set barred_masters $master 1
+  }
 }
 
 # Count the cells that the later kit release bars, against 5% of all instances
@@ -44,7 +89,7 @@ foreach inst [$block getInsts] {
   if {$master ni $physical} {
     incr logic
   }
-  if {[regexp {^(BUFx12f|BUFx16f|BUFx24)_ASAP7_75t_(L|R|SL)$|^(XOR2|XNOR2)x[0-9]+_ASAP7_75t_SL$} $master]} {
+  if {[dict exists $barred_masters $master]} {
     dict incr barred $master
   }
   if {[string match hold* [$inst getName]]} {
@@ -68,3 +113,11 @@ puts "flow: $total barred cells of $instances instances, limit $allowed; $hold h
 if {$total > $allowed} {
   puts "flow check: $total barred cells exceed 5% of the instances"
 }
+
+# Count the hold buffers by path class
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] hold_classes.tcl]
+set classes [file join $::env(REPORTS_DIR) 6_mxe_hold_classes.rpt]
+file delete $classes
+set counts [mxe_report_hold_classes $classes "Hold buffers by path class, final"]
+puts "flow: hold buffers by class, [join [lmap {class count} $counts {format "%s %d" $class $count}] {, }]"

@@ -41,10 +41,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk common.tcl stage_setup.tcl)
 FLOORPLAN_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,outline.tcl pins.tcl scan_replace.tcl \
 	macros.tcl keepout.tcl pdn.tcl floorplan_checks.tcl)
-PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_checks.tcl placed.tcl)
-CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl post_cts.tcl)
+PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_order.tcl place_checks.tcl placed.tcl)
+CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl scan_order.tcl hold_classes.tcl post_cts.tcl)
 ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl global_routed.tcl detail_routed.tcl)
-FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl final_checks.tcl)
+FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
 .PHONY: floorplan place cts route final gds layout picture picture-routed \
@@ -155,18 +155,28 @@ signoff-timing: $(FLOW_RESULTS)/6_final.def
 signoff: $(FLOW_RESULTS)/6_final.gds
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS); \
 	status=$$?; \
-	$(MAKE) checks equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
+	$(MAKE) checks check-xprop-routed equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
 	$(MAKE) signoff-eco || exit 1; \
 	exit $$status
 
 # Late kit release, written from the installed kit outside the repository
 KIT_LATE := $(FLOW_ROOT)/build/kit_late
 KIT_LATE_LIB := $(KIT_LATE)/lib
+KIT_LATE_DIGEST := $(KIT_LATE).digest
+BANNED_CELLS := $(FLOW_DIR)/banned_cells.txt
+LATE_KIT = $(PYTHON) $(FLOW_ROOT)/scripts/late_kit.py --kit $(FLOW_HOME)/platforms/asap7 --banned $(BANNED_CELLS)
+
+export MXE_BANNED_CELLS := $(BANNED_CELLS)
 
 kit-late: $(KIT_LATE)/setRC.tcl
 
-$(KIT_LATE)/setRC.tcl: $(FLOW_ROOT)/scripts/late_kit.py
-	$(PYTHON) $(FLOW_ROOT)/scripts/late_kit.py $(KIT_LATE) --kit $(FLOW_HOME)/platforms/asap7
+# Digest the kit files, the list and the scripts on every call. The digest is rewritten only
+# when a file's content differs, so a touched or copied kit does not rebuild.
+$(KIT_LATE_DIGEST): FORCE
+	@$(LATE_KIT) --digest $@
+
+$(KIT_LATE)/setRC.tcl: $(KIT_LATE_DIGEST)
+	$(LATE_KIT) $(KIT_LATE)
 
 # Kit update ECO on the first close's routed database, as flow variant eco
 ECO_VARIANT := eco
@@ -182,7 +192,6 @@ eco_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LATE_LIB)/asap7sc7p5t_, \
 	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
 	$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
 
-ECO_BANNED := BUFx12f_* BUFx16f_* BUFx24_* XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL
 ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
@@ -207,7 +216,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def $(FLOW_NETLIST) $(KIT_L
 	@MXE_ECO_START=$(FLOW_RESULTS)/6_final.odb MXE_ECO_RESULTS=$(ECO_RESULTS) MXE_ECO_REPORTS=$(ECO_REPORTS) \
 	MXE_ECO_SYNTH=$(FLOW_NETLIST) MXE_ECO_SYNTH_OUT=$(ECO_NETLIST) \
 	MXE_ECO_SLOW_LIBS="$(call eco_libs,SS)" MXE_ECO_FAST_LIBS="$(call eco_libs,FF)" \
-	MXE_ECO_DONT_USE="$(FLOW_DONT_USE) $(ECO_BANNED)" MXE_ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	MXE_ECO_DONT_USE="$(FLOW_DONT_USE)" MXE_ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	$(PNR_EXE) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1; \
 	status=$$?; grep -E '^eco( check)?:' $(ECO_LOGS)/6_0_eco.log; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; fi

@@ -16,6 +16,10 @@ tee -file $timing -append -quiet {report_checks -path_delay min -corner fast -gr
 tee -file $timing -append -quiet {report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance}}
 puts "flow: global route, [join [split [exec head -3 $timing] \n] {, }]"
 
+# List the endpoints within 50 ps of a hold miss, for the hold margin's derivation
+set endpoints [file join $::env(REPORTS_DIR) 5_1_mxe_hold_endpoints.rpt]
+tee -file $endpoints -quiet {report_checks -path_delay min -corner fast -group_path_count 40000 -slack_max 50 -format end}
+
 set report [file join $::env(REPORTS_DIR) 5_1_mxe_sram_clocks.rpt]
 file delete $report
 mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, on global routes"

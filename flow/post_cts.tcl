@@ -1,6 +1,8 @@
 # SRAM clocks and timing repair behind the clock tree
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] hold_classes.tcl]
 
 set report [file join $::env(REPORTS_DIR) 4_mxe_sram_clocks.rpt]
 file delete $report
@@ -11,6 +13,13 @@ read_sdc $::env(MXE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Reorder the chains now that the tree stands. Stitched on the placement alone, neighbours
+# in a chain hang on different leaves, and hold repair pays for each hop to a later clock.
+set scan_report [file join $::env(REPORTS_DIR) 4_mxe_scan_order.rpt]
+file delete $scan_report
+mxe_reorder_chains [file join $::env(RESULTS_DIR) 3_scan_order.txt] \
+  [file join $::env(RESULTS_DIR) scan_order.txt] $scan_report
 
 # Hang the SRAMs on the register tree
 mxe_hang_sram_clocks clk
@@ -43,6 +52,7 @@ puts $file [format "  %-24s %6d" total $total]
 puts $file ""
 close $file
 lassign [mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, after timing repair"] late early
+mxe_report_hold_classes $scan_report "Hold buffers by path class, after repair behind the tree"
 
 # Timing at both corners
 set timing [file join $::env(REPORTS_DIR) 4_mxe_timing.rpt]

@@ -1,5 +1,6 @@
 # Scan chain stitching
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 set block [ord::get_db_block]
 
@@ -122,8 +123,10 @@ set chains [concat [mxe_order_chains $members(clk) 16] [mxe_order_chains $member
 set report [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 puts $report "# chain clock length first last"
 set index 0
+set stitched {}
 foreach chain $chains clock $::mxe_chain_clocks {
   set chain [mxe_fix_chain_end $chain]
+  lappend stitched $chain
   set net [mxe_port_net "scan_in\[$index\]"]
   set position 0
   foreach flop $chain {
@@ -161,3 +164,7 @@ foreach chain $chains clock $::mxe_chain_clocks {
 }
 close $report
 puts "scan: wrote [file join $::env(RESULTS_DIR) scan_chains.txt]"
+
+# Write the order for the test team and for the reorder after the clock tree
+mxe_write_scan_order $stitched [file join $::env(RESULTS_DIR) 3_scan_order.txt]
+file copy -force [file join $::env(RESULTS_DIR) 3_scan_order.txt] [file join $::env(RESULTS_DIR) scan_order.txt]

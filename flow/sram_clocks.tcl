@@ -355,3 +355,95 @@ proc mxe_report_sram_clocks {path title} {
   close $file
   return [list $late_srams $early_srams]
 }
+
+# Delay cells for SRAM clocks that lead their drivers too far on extracted wires, with
+# their added delay at the fast and slow corners, which each pass measures again
+set ::mxe_sram_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set ::mxe_sram_delay_estimates {BUFx2_ASAP7_75t_R {13.0 30.0} BUFx2_ASAP7_75t_L {10.5 24.0} BUFx2_ASAP7_75t_SL {8.5 19.0}}
+set ::mxe_sram_delay_guard 2.0
+
+proc mxe_extract {name} {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Put a delay cell ahead of an SRAM's clock buffer, beside it. The buffer keeps driving the
+# wire to the SRAM, so the delay cell sees only its input pin.
+proc mxe_sram_add_delay {inst cell index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set sram_buffer [[mxe_driver [[$inst findITerm clk] getNet]] getInst]
+  set input [$sram_buffer findITerm A]
+  set old [$input getNet]
+  set buffer [odb::dbInst_create $block $master "sram_clock_delay_$index"]
+  set net [odb::dbNet_create $block "sram_clock_delay_$index"]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $old
+  lassign [$sram_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [$sram_buffer getOrient]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $old $net]
+}
+
+# Delay each SRAM clock that leads its drivers by more than the window at either corner,
+# choosing the cell that lands nearest the window's middle without passing its late edge
+proc mxe_sram_delay_pass {pass} {
+  set added {}
+  set index 0
+  foreach inst [mxe_macros] {
+    incr index
+    set window [mxe_sram_window [mxe_sram_drivers $inst] $::mxe_sram_delay_guard]
+    lassign $window fast_low fast_high slow_low slow_high
+    lassign [mxe_arrivals [$inst findITerm clk]] fast slow
+    set need [expr {max($fast_low - $fast, $slow_low - $slow)}]
+    if {$need <= 0.0} continue
+    set best ""
+    foreach cell $::mxe_sram_delay_cells {
+      lassign [dict get $::mxe_sram_delay_estimates $cell] fast_delay slow_delay
+      if {$fast + $fast_delay > $fast_high || $slow + $slow_delay > $slow_high} continue
+      set miss [expr {max(0.0, $fast_low - $fast - $fast_delay) + max(0.0, $slow_low - $slow - $slow_delay)}]
+      set offset [mxe_window_offset [expr {$fast + $fast_delay}] [expr {$slow + $slow_delay}] $window]
+      if {$best eq "" || $miss < [lindex $best 1] || ($miss == [lindex $best 1] && $offset < [lindex $best 2])} {
+        set best [list $cell $miss $offset]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "sram clocks: pass %d, %s leads by %.1f ps too much, and no delay cell fits" $pass [$inst getName] $need]
+      continue
+    }
+    set cell [lindex $best 0]
+    lassign [mxe_sram_add_delay $inst $cell "${pass}_$index"] buffer old net
+    lappend added $inst $cell $fast $slow $buffer $old $net
+    puts [format "sram clocks: pass %d, %s leads by %.1f ps too much, adding %s" $pass [$inst getName] $need $cell]
+  }
+  return $added
+}
+
+# Learn each cell's delay from the arrivals before and after a pass
+proc mxe_sram_learn_delays {added} {
+  set sums {}
+  foreach {inst cell fast slow buffer old net} $added {
+    lassign [mxe_arrivals [$inst findITerm clk]] fast_now slow_now
+    dict lappend sums $cell [list [expr {$fast_now - $fast}] [expr {$slow_now - $slow}]]
+  }
+  dict for {cell samples} $sums {
+    set fast_total 0.0
+    set slow_total 0.0
+    foreach sample $samples {
+      set fast_total [expr {$fast_total + [lindex $sample 0]}]
+      set slow_total [expr {$slow_total + [lindex $sample 1]}]
+    }
+    set count [llength $samples]
+    dict set ::mxe_sram_delay_estimates $cell [list [expr {$fast_total / $count}] [expr {$slow_total / $count}]]
+    puts [format "sram clocks: %s adds %.1f ps fast and %.1f ps slow, from %d SRAMs" $cell \
+      [expr {$fast_total / $count}] [expr {$slow_total / $count}] $count]
+  }
+}

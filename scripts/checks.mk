@@ -46,12 +46,16 @@ define expect_failure
 	echo "$(1): PASS, the check failed with exactly the faults listed in $(4) ($$expected)"
 endef
 
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain of the placed netlist, and each chain traced against the order list
 SCAN_DEF ?= $(CHECK_LAYOUT)/3_place.def
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+# The placed netlist has the stitched order, and the layout after the clock tree the reordered one
+SCAN_ORDER ?= $(CHECK_LAYOUT)/$(if $(filter %/3_place.def,$(SCAN_DEF)),3_scan_order.txt,scan_order.txt)
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CASE := tests/cases/scan_bad
 SCAN_CASE_DIR := $(CHECKS_DIR)/scan_case
+SCAN_ORDER_CASE := tests/cases/scan_order_bad
+SCAN_ORDER_CASE_DIR := $(CHECKS_DIR)/scan_order_case
 
 # $(1) netlist, $(2) chain list, $(3) work folder
 define shift_chains
@@ -59,42 +63,103 @@ define shift_chains
 	$(call run_check_simulation,$(1) $(KIT_MODELS) $(BENCH_MODELS) scripts/scan_tb.sv,mxe_scan_tb,$(3),,+stimulus=$(3)/stimulus.txt +response=$(3)/response.txt,$(3)/simulation.log)
 endef
 
+# Trace the order even when the shift fails, since it shows where a chain breaks
 check-scan: $(KIT_MODELS)
 	$(call require_file,$@,$(SCAN_DEF),run the layout through placement)
 	$(call require_file,$@,$(SCAN_CHAINS),run the layout through placement)
+	$(call require_file,$@,$(SCAN_ORDER),run the layout through placement)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call write_layout_netlist,$(SCAN_DEF),$(SCAN_DIR)/$(TOP).v)
 	$(call shift_chains,$(SCAN_DIR)/$(TOP).v,$(SCAN_CHAINS),$(SCAN_DIR))
-	@$(PYTHON) scripts/check_scan.py analyse --netlist $(SCAN_DIR)/$(TOP).v --chains $(SCAN_CHAINS) --out $(SCAN_DIR)
+	@status=0; \
+	$(PYTHON) scripts/check_scan.py analyse --netlist $(SCAN_DIR)/$(TOP).v --chains $(SCAN_CHAINS) --out $(SCAN_DIR) || status=1; \
+	$(PYTHON) scripts/check_scan.py order --netlist $(SCAN_DIR)/$(TOP).v --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) || status=1; \
+	exit $$status
 
+# The order case must be its generator's and must shift cleanly, so that only the trace finds its swap
 check-scan-case: $(KIT_MODELS)
 	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)
 	$(call shift_chains,$(SCAN_CASE)/mxe.v,$(SCAN_CASE)/scan_chains.txt,$(SCAN_CASE_DIR))
 	$(call expect_failure,$@,$(PYTHON) scripts/check_scan.py analyse --netlist $(SCAN_CASE)/mxe.v --chains $(SCAN_CASE)/scan_chains.txt --out $(SCAN_CASE_DIR),$(SCAN_CASE_DIR)/check.log,$(SCAN_CASE)/expected_failures.txt)
+	@rm -rf $(SCAN_ORDER_CASE_DIR) && mkdir -p $(SCAN_ORDER_CASE_DIR)
+	@$(PYTHON) $(SCAN_ORDER_CASE)/make_case.py --out $(SCAN_ORDER_CASE_DIR)/generated > /dev/null
+	@for file in mxe.v scan_chains.txt scan_order.txt; do \
+	  cmp -s $(SCAN_ORDER_CASE_DIR)/generated/$$file $(SCAN_ORDER_CASE)/$$file || { echo "$@: FAIL, $(SCAN_ORDER_CASE)/$$file differs from its generator"; exit 1; }; \
+	done
+	$(call shift_chains,$(SCAN_ORDER_CASE)/mxe.v,$(SCAN_ORDER_CASE)/scan_chains.txt,$(SCAN_ORDER_CASE_DIR))
+	@$(PYTHON) scripts/check_scan.py analyse --netlist $(SCAN_ORDER_CASE)/mxe.v --chains $(SCAN_ORDER_CASE)/scan_chains.txt --out $(SCAN_ORDER_CASE_DIR)
+	$(call expect_failure,$@,$(PYTHON) scripts/check_scan.py order --netlist $(SCAN_ORDER_CASE)/mxe.v --chains $(SCAN_ORDER_CASE)/scan_chains.txt --order $(SCAN_ORDER_CASE)/scan_order.txt,$(SCAN_ORDER_CASE_DIR)/check.log,$(SCAN_ORDER_CASE)/expected_failures.txt)
 
-# Control outputs after both resets from X, on the RTL and the synthesized netlist
+# Ports and every flop after functional and scan-mode resets, from X and from random flop states, on the
+# RTL and the synthesized netlist, and on the routed netlist with check-xprop-routed
 XPROP_BENCH := scripts/xprop_tb.sv
 XPROP_DIR := $(CHECKS_DIR)/xprop
 XPROP_CASE := tests/cases/xprop_bad
 XPROP_CASE_DIR := $(CHECKS_DIR)/xprop_case
+XPROP_STARTS := x random:1 random:2
+XPROP_ROUTED_DEF ?= $(CHECK_LAYOUT)/6_final.def
+
+.PHONY: check-xprop-routed
+
+# A line break, so that each run below becomes a recipe line of its own
+define xprop_newline
+
+
+endef
+
+# Response files of the runs
+# $(1) work folder, $(2) start states
+xprop_responses = $(foreach start,$(2),$(foreach mode,functional scan,$(1)/run_$(mode)_$(subst :,_,$(start)).txt))
+
+# Run the bench in both modes from each start state
+# $(1) sources, $(2) work folder, $(3) start states, $(4) defines, $(5) include folder or empty
+define xprop_runs
+$(foreach start,$(3),$(foreach mode,functional scan,$(call run_check_simulation,$(1),mxe_xprop_tb,$(5),$(4),+scan_mode=$(if $(filter scan,$(mode)),1,0) +start=$(start) +response=$(2)/run_$(mode)_$(subst :,_,$(start)).txt,$(2)/run_$(mode)_$(subst :,_,$(start)).log)$(xprop_newline)))
+endef
+
+# List the flops of a netlist and run the bench on it
+# $(1) netlist, $(2) work folder, $(3) start states
+define xprop_netlist_runs
+	@$(PYTHON) scripts/xprop_flops.py $(1) --out $(2)
+	$(call xprop_runs,$(1) $(KIT_MODELS) $(BENCH_MODELS) $(XPROP_BENCH),$(2),$(3),XPROP_FLOPS,$(2))
+endef
+
+# Copy the RTL and apply a case's patch, so that a patch that no longer applies fails the target
+# $(1) target, $(2) patch, $(3) folder
+define xprop_patch
+	@mkdir -p $(3) && cp --parents $(RTL_FILES) $(3)/
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(3) < $(2) || \
+	  { echo "$(1): FAIL, $(2) no longer applies to the RTL"; exit 1; }
+endef
 
 check-xprop: $(KIT_MODELS)
 	$(call require_file,$@,$(SYNTH_NETLIST),run synthesis)
-	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
-	$(call run_check_simulation,$(RTL_FILES) $(BENCH_MODELS) $(XPROP_BENCH),mxe_xprop_tb,,MXE_MATRIX_COUNT=$(MATRIX_COUNT),+response=$(XPROP_DIR)/rtl.txt,$(XPROP_DIR)/rtl.log)
-	@$(PYTHON) scripts/check_xprop.py $(XPROP_DIR)/rtl.txt --label "RTL at MATRIX_COUNT=$(MATRIX_COUNT)"
-	$(call run_check_simulation,$(SYNTH_NETLIST) $(KIT_MODELS) $(BENCH_MODELS) $(XPROP_BENCH),mxe_xprop_tb,,,+response=$(XPROP_DIR)/netlist.txt,$(XPROP_DIR)/netlist.log)
-	@$(PYTHON) scripts/check_xprop.py $(XPROP_DIR)/netlist.txt \
+	@rm -rf $(XPROP_DIR)/rtl $(XPROP_DIR)/synth && mkdir -p $(XPROP_DIR)/rtl $(XPROP_DIR)/synth
+	$(call xprop_runs,$(RTL_FILES) $(BENCH_MODELS) $(XPROP_BENCH),$(XPROP_DIR)/rtl,x,MXE_MATRIX_COUNT=$(MATRIX_COUNT),)
+	@$(PYTHON) scripts/check_xprop.py $(call xprop_responses,$(XPROP_DIR)/rtl,x) --label "RTL at MATRIX_COUNT=$(MATRIX_COUNT)"
+	$(call xprop_netlist_runs,$(SYNTH_NETLIST),$(XPROP_DIR)/synth,$(XPROP_STARTS))
+	@$(PYTHON) scripts/check_xprop.py $(call xprop_responses,$(XPROP_DIR)/synth,$(XPROP_STARTS)) --flops $(XPROP_DIR)/synth/flops.txt \
 	  --label "$(SYNTH_NETLIST) at MATRIX_COUNT=$$(cat $(SYNTH_DIR)/matrix_count 2>/dev/null || echo unknown)"
 
-# The case is a patch on a copy of the RTL, so a patch that no longer applies fails the target
-check-xprop-case:
+check-xprop-routed: $(KIT_MODELS)
+	$(call require_file,$@,$(XPROP_ROUTED_DEF),run the layout through routing or set XPROP_ROUTED_DEF)
+	@rm -rf $(XPROP_DIR)/routed && mkdir -p $(XPROP_DIR)/routed
+	$(call write_layout_netlist,$(XPROP_ROUTED_DEF),$(XPROP_DIR)/routed/$(TOP).v)
+	$(call xprop_netlist_runs,$(XPROP_DIR)/routed/$(TOP).v,$(XPROP_DIR)/routed,$(XPROP_STARTS))
+	@$(PYTHON) scripts/check_xprop.py $(call xprop_responses,$(XPROP_DIR)/routed,$(XPROP_STARTS)) --flops $(XPROP_DIR)/routed/flops.txt \
+	  --label "netlist of $(XPROP_ROUTED_DEF)"
+
+# A lost register reset on the RTL, then a scan-mode clear that sets the synchronizer, synthesized
+check-xprop-case: $(KIT_MODELS)
 	@rm -rf $(XPROP_CASE_DIR) && mkdir -p $(XPROP_CASE_DIR)
-	@cp --parents $(RTL_FILES) $(XPROP_CASE_DIR)/
-	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(XPROP_CASE_DIR) < $(XPROP_CASE)/lost_reset.patch || \
-	  { echo "$@: FAIL, $(XPROP_CASE)/lost_reset.patch no longer applies to the RTL"; exit 1; }
-	$(call run_check_simulation,$(addprefix $(XPROP_CASE_DIR)/,$(RTL_FILES)) $(BENCH_MODELS) $(XPROP_BENCH),mxe_xprop_tb,,MXE_MATRIX_COUNT=$(MATRIX_COUNT),+response=$(XPROP_CASE_DIR)/rtl.txt,$(XPROP_CASE_DIR)/rtl.log)
-	$(call expect_failure,$@,$(PYTHON) scripts/check_xprop.py $(XPROP_CASE_DIR)/rtl.txt --label RTL,$(XPROP_CASE_DIR)/check.log,$(XPROP_CASE)/expected_failures.txt)
+	$(call xprop_patch,$@,$(XPROP_CASE)/lost_reset.patch,$(XPROP_CASE_DIR)/lost_reset)
+	$(call xprop_runs,$(addprefix $(XPROP_CASE_DIR)/lost_reset/,$(RTL_FILES)) $(BENCH_MODELS) $(XPROP_BENCH),$(XPROP_CASE_DIR)/lost_reset,x,MXE_MATRIX_COUNT=$(MATRIX_COUNT),)
+	$(call expect_failure,$@,$(PYTHON) scripts/check_xprop.py $(call xprop_responses,$(XPROP_CASE_DIR)/lost_reset,x) --label RTL,$(XPROP_CASE_DIR)/lost_reset/check.log,$(XPROP_CASE)/expected_failures.txt)
+	$(call xprop_patch,$@,$(XPROP_CASE)/scan_clear.patch,$(XPROP_CASE_DIR)/scan_clear)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(XPROP_CASE_DIR)/scan_clear/synth \
+	  RTL_FILES="$(addprefix $(XPROP_CASE_DIR)/scan_clear/,$(RTL_FILES))"
+	$(call xprop_netlist_runs,$(XPROP_CASE_DIR)/scan_clear/synth/$(TOP).v,$(XPROP_CASE_DIR)/scan_clear,x)
+	$(call expect_failure,$@,$(PYTHON) scripts/check_xprop.py $(call xprop_responses,$(XPROP_CASE_DIR)/scan_clear,x) --flops $(XPROP_CASE_DIR)/scan_clear/flops.txt --label "scan_clear netlist",$(XPROP_CASE_DIR)/scan_clear/check.log,$(XPROP_CASE)/expected_scan_clear_failures.txt)
 
 # SLVT share of the synthesized netlist and of the latest layout
 SLVT_CASE := tests/cases/slvt_bad
@@ -112,14 +177,17 @@ check-slvt-case:
 BANNED_DESIGN ?= $(LATEST_DEF)
 BANNED_MAX ?=
 BANNED_CASE := tests/cases/banned_bad
+COUNT_BANNED = $(PYTHON) scripts/count_banned.py --kit $(FLOW_HOME)/platforms/asap7
 
 count-banned:
 	@test -n "$(BANNED_DESIGN)" || { echo "$@: FAIL, no placed or routed DEF in $(CHECK_LAYOUT); run the layout first"; exit 1; }
-	@$(PYTHON) scripts/count_banned.py $(BANNED_DESIGN) $(if $(BANNED_MAX),--max $(BANNED_MAX))
+	@$(COUNT_BANNED) --banned $(BANNED_CELLS) $(BANNED_DESIGN) $(if $(BANNED_MAX),--max $(BANNED_MAX))
 
+# A banned instance in a netlist, then a list with a glob that no kit cell answers
 count-banned-case:
 	@mkdir -p $(CHECKS_DIR)
-	$(call expect_failure,$@,$(PYTHON) scripts/count_banned.py $(BANNED_CASE)/mxe.v --max 0,$(CHECKS_DIR)/banned_case.log,$(BANNED_CASE)/expected_failures.txt)
+	$(call expect_failure,$@,$(COUNT_BANNED) --banned $(BANNED_CELLS) $(BANNED_CASE)/mxe.v --max 0,$(CHECKS_DIR)/banned_case.log,$(BANNED_CASE)/expected_failures.txt)
+	$(call expect_failure,$@,$(COUNT_BANNED) --banned $(BANNED_CASE)/banned_cells.txt $(BANNED_CASE)/mxe.v,$(CHECKS_DIR)/banned_list_case.log,$(BANNED_CASE)/expected_list_failures.txt)
 
 # Kit update ECO against the first close: no banned instance left, at most 5% of the
 # instances changed, and SRAMs, pins, outline and keep-out as they were
@@ -148,8 +216,8 @@ check-eco-changes-case:
 	done
 	$(call expect_failure,$@,$(PYTHON) scripts/check_eco_changes.py $(ECO_CASE)/start.def $(ECO_CASE)/eco.def,$(ECO_CASE_DIR)/check.log,$(ECO_CASE)/expected_failures.txt)
 
-# No M1 to M4 wire across the keep-out, in the latest layout and in the ECO's. The final stage
-# drops the keep-out's routing blockages, so the ECO's router does not see them.
+# Keep-out blockages in place and no M1 to M4 wire across the keep-out, in the latest layout
+# and in the ECO's
 check-keepout:
 	@test -n "$(LATEST_DEF)" || { echo "$@: FAIL, no placed or routed DEF in $(CHECK_LAYOUT); run the layout first"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)

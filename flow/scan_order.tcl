@@ -1,0 +1,246 @@
+# Scan chain order procedures
+
+proc mxe_write_scan_order {chains path} {
+  set file [open $path w]
+  puts $file "# chain position flop"
+  set index 0
+  foreach chain $chains {
+    set position 0
+    foreach flop $chain {
+      puts $file "$index $position [$flop getName]"
+      incr position
+    }
+    incr index
+  }
+  close $file
+  puts "scan: wrote $path"
+}
+
+proc mxe_read_scan_order {path} {
+  set block [ord::get_db_block]
+  set chains {}
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 3} {
+      error "scan: $path line $number: unreadable entry '$line'"
+    }
+    lassign $line chain position name
+    if {$chain != [llength $chains] - 1} {
+      lappend chains {}
+    }
+    if {$chain != [llength $chains] - 1 || $position != [llength [lindex $chains end]]} {
+      error "scan: $path line $number: chain $chain position $position is out of order"
+    }
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      error "scan: $path line $number: no instance $name"
+    }
+    lset chains end [concat [lindex $chains end] [list $flop]]
+  }
+  close $file
+  return $chains
+}
+
+# Tree leaf and gated net of a flop: a flop behind a clock gate hangs on the gate's leaf
+proc mxe_flop_leaf {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf $net
+  set driver [mxe_driver $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set leaf [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [list [$leaf getName] [$net getName]]
+}
+
+# Capture clock later than launch by more than the limit, at the fast corner, per hop
+proc mxe_late_hops {chains limit} {
+  set count 0
+  set hops 0
+  foreach chain $chains {
+    set previous ""
+    foreach flop $chain {
+      set arrival [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
+      if {$previous ne "" && $arrival - $previous > $limit} {
+        incr count
+      }
+      if {$previous ne ""} {
+        incr hops
+      }
+      set previous $arrival
+    }
+  }
+  return [list $count $hops]
+}
+
+proc mxe_leaf_changes {chains} {
+  set changes 0
+  foreach chain $chains {
+    set previous ""
+    foreach flop $chain {
+      set leaf [lindex [mxe_flop_leaf $flop] 0]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr changes
+      }
+      set previous $leaf
+    }
+  }
+  return $changes
+}
+
+# Expected hold buffers on a hop to a flop on another leaf, by how much later its clock
+# arrives at the fast corner than the source's. Counted after hold repair to a 12 ps margin
+# in run cts-scan4; a hop within one leaf needed none.
+proc mxe_hop_buffers {later} {
+  if {$later < 2.0} {
+    return 0.08
+  } elseif {$later < 6.0} {
+    return 0.15
+  } elseif {$later < 8.0} {
+    return 0.3
+  } elseif {$later < 12.0} {
+    return 0.6
+  }
+  return 0.9
+}
+
+# Walk each chain from its first flop to the next flop that costs least, among the next
+# flops of the stitched order within reach: its distance in um, plus the penalty for each
+# hold buffer that the hop is expected to need. The first and last flops stay where they are.
+proc mxe_order_chain {chain reach penalty} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set facts {}
+  foreach flop [lrange $chain 1 end-1] {
+    lassign [mxe_pin_center [$flop findITerm SI]] x y
+    lappend facts [list $flop [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $flop] 0] \
+      [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]]
+  }
+  set first [lindex $chain 0]
+  lassign [mxe_pin_center [$first findITerm SI]] x y
+  set current [list $first [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $first] 0] \
+    [get_property [get_pins [$first getName]/CLK] arrival_min_rise]]
+  set order [list $first]
+  while {[llength $facts]} {
+    lassign $current flop x y leaf arrival
+    set best 0
+    set best_cost 1e9
+    set index 0
+    foreach fact [lrange $facts 0 [expr {$reach - 1}]] {
+      lassign $fact next next_x next_y next_leaf next_arrival
+      set cost [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      if {$next_leaf ne $leaf} {
+        set cost [expr {$cost + $penalty * [mxe_hop_buffers [expr {$next_arrival - $arrival}]]}]
+      }
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set current [lindex $facts $best]
+    set facts [lreplace $facts $best $best]
+    lappend order [lindex $current 0]
+  }
+  lappend order [lindex $chain end]
+  return $order
+}
+
+# Drop buffers that a rewired scan input left driving nothing
+proc mxe_drop_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [mxe_driver $net]
+    if {$loads || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return
+    }
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Connect each SI to the QN of the flop before it; the first flop keeps its scan input
+proc mxe_restitch {chain} {
+  set block [ord::get_db_block]
+  set dropped 0
+  set previous ""
+  foreach flop $chain {
+    if {$previous ne ""} {
+      set source [[$previous findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "scan_q_[$previous getName]"]
+        [$previous findITerm QN] connect $source
+      }
+      set input [$flop findITerm SI]
+      set old [$input getNet]
+      if {$old ne $source} {
+        $input disconnect
+        $input connect $source
+        if {$old ne "NULL"} {
+          set before [llength [$block getInsts]]
+          mxe_drop_idle_buffers $old
+          incr dropped [expr {$before - [llength [$block getInsts]]}]
+        }
+      }
+    }
+    set previous $flop
+  }
+  return $dropped
+}
+
+proc mxe_chain_length_um {chains} {
+  set total 0.0
+  foreach chain $chains {
+    set previous ""
+    foreach flop $chain {
+      set here [mxe_pin_center [$flop findITerm SI]]
+      if {$previous ne ""} {
+        set total [expr {$total + [mxe_distance_um $previous $here]}]
+      }
+      set previous $here
+    }
+  }
+  return $total
+}
+
+# Flops within reach of each step, and the cost of a hold buffer in um of scan wire
+set ::mxe_scan_reach 192
+set ::mxe_scan_penalty 20.0
+
+# Reorder every chain and report the hops before and after
+proc mxe_reorder_chains {stitched_file order_file report} {
+  set chains [mxe_read_scan_order $stitched_file]
+  set before [list [mxe_leaf_changes $chains] {*}[mxe_late_hops $chains 5.0] [mxe_chain_length_um $chains]]
+  set reordered {}
+  set dropped 0
+  foreach chain $chains {
+    set chain [mxe_order_chain $chain $::mxe_scan_reach $::mxe_scan_penalty]
+    incr dropped [mxe_restitch $chain]
+    lappend reordered $chain
+  }
+  set after [list [mxe_leaf_changes $reordered] {*}[mxe_late_hops $reordered 5.0] [mxe_chain_length_um $reordered]]
+  mxe_write_scan_order $reordered $order_file
+
+  set file [open $report a]
+  puts $file "Scan chains ordered by clock leaf, [lindex $before 2] hops"
+  puts $file [format "  %-44s %10s %10s" "" stitched reordered]
+  puts $file [format "  %-44s %10d %10d" "hops to another tree leaf" [lindex $before 0] [lindex $after 0]]
+  puts $file [format "  %-44s %10d %10d" "hops captured over 5 ps later at the fast corner" [lindex $before 1] [lindex $after 1]]
+  puts $file [format "  %-44s %10.0f %10.0f" "flop to flop length (um)" [lindex $before 3] [lindex $after 3]]
+  puts $file "  buffers dropped from rewired scan inputs: $dropped"
+  puts $file ""
+  close $file
+  puts "scan: reordered [llength $reordered] chains by clock leaf, leaf changes [lindex $before 0] -> [lindex $after 0], late hops [lindex $before 1] -> [lindex $after 1]"
+}
