@@ -71,11 +71,11 @@ sdc = ["constraints/mxe_shift.sdc"]
 # Reference and coefficient buffers
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/mxe_sram_watch.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/mxe_sram_watch.sv", "tb/models/fakeram_256x128.sv"]
 
 # Scan added by the layout flow
 [[inserted]]

@@ -36,6 +36,7 @@ module mxe_tb;
   localparam int HOLD = 2;
   localparam int IS_SWAP = 3;
   localparam int IS_COMMIT = 4;
+  localparam int IS_ILLEGAL = 5;
   localparam int LATENCY_START = 6;
   localparam int LATENCY_BASE = 7;
   localparam int LATENCY_BYPASS = 8;
@@ -264,6 +265,26 @@ module mxe_tb;
   longint ring_bytes_checked = 0;
   longint ring_frames_sent = 0;
 
+  // SRAM accesses that the accepted traffic allows, in order
+  typedef struct packed {
+    logic       window;
+    logic [2:0] bank;
+    logic [7:0] address;
+  } access_t;
+  access_t read_plan [$];
+  access_t write_plan [$];
+  logic [8:0] store_plan [$];
+  logic [9:0] drain_plan [$];
+  access_t read_current = '0;
+  logic [8:0] drain_current = '0;
+  bit drain_started = 1'b0;
+  bit drain_reading = 1'b0;
+  bit sram_checking = 1'b0;
+  int read_epoch = 0;
+  int fill_epoch = 0;
+  int coef_epoch = 0;
+  longint sram_cycles_checked = 0;
+
   // Fail and stop after max_errors
   task automatic fail(input string message);
     errors++;
@@ -458,6 +479,7 @@ module mxe_tb;
     logic [23:0] flags;
     bit swap_cause;
     bit commit_cause;
+    if (op_valid && op_ready) plan_operation(op_program[op_index]);
     if (op_valid && op_ready && main_lost_edge) begin
       op_taken = 1'b1;
       op_lost = 1'b1;
@@ -515,6 +537,49 @@ module mxe_tb;
     end
   endtask
 
+  // Plan the reference read, store or drain of an accepted operation. Word x / 8 of row y is in
+  // bank (x / 8) mod 8 at address 2y + x / 64, and the segment takes that bank and the next two.
+  task automatic plan_operation(input logic [127:0] entry);
+    logic [63:0] word;
+    logic [4:0] opcode;
+    logic [6:0] y;
+    logic [6:0] x;
+    access_t access;
+    word = entry[63:0];
+    opcode = word[63:59];
+    if (entry[96 + IS_ILLEGAL]) return;
+
+    // Read A from the read window (MOV, ADD, SUB, BFLY, MUL, MAC, SAD and STORE)
+    if (word[37] && opcode inside {[5'h01:5'h07], 5'h0A}) begin
+      y = word[36:30];
+      x = word[29:23];
+      access.window = 1'(read_epoch % 2);
+      access.bank = x[5:3];
+      access.address = {y, x[6]};
+      read_plan.push_back(access);
+    end
+
+    // Store into the store buffer, and hand it to the drain at COMMIT
+    if (opcode == 5'h0A) store_plan.push_back({1'(coef_epoch % 2), word[18:11]});
+    if (opcode == 5'h0B) begin
+      drain_plan.push_back({1'(coef_epoch % 2), word[19:11]});
+      coef_epoch++;
+    end
+    if (entry[96 + IS_SWAP]) read_epoch++;
+  endtask
+
+  // Plan the bank pair of the fill window that beat k writes, banks 2 (k mod 4) and the next one at
+  // address 2 (k / 8) + (k mod 8) / 4
+  task automatic plan_beat();
+    access_t access;
+    int beat;
+    beat = fill_count - 1;
+    access.window = 1'((fill_epoch + 1) % 2);
+    access.bank = 3'(2 * (beat % 4));
+    access.address = 8'(2 * (beat / 8) + (beat % 8) / 4);
+    write_plan.push_back(access);
+  endtask
+
   task automatic take_beat(input bit first);
     if (first) begin
       fill_mode = 1;
@@ -522,6 +587,7 @@ module mxe_tb;
     end
     if (fill_mode == 1) begin
       fill_count++;
+      plan_beat();
       if (fill_count == WINDOW_BEATS) fill_mode = 2;
     end
   endtask
@@ -553,6 +619,7 @@ module mxe_tb;
     if (cycle <= swap_done_cycle + 12 && (commit_waiting || !op_ready)) swap_done_cycle = cycle;
     while (swaps_pending > 0 && fill_mode == 2) begin
       swaps_pending--;
+      fill_epoch++;
       fill_mode = 0;
       fill_count = 0;
       swap_done_cycle = cycle;
@@ -646,6 +713,128 @@ module mxe_tb;
       end
     endcase
   endtask
+
+  // Hold every SRAM enable of the last edge to a planned access. Enables at the first edge in reset
+  // still belong to the operations before it, so check them before the plans are dropped.
+  always @(negedge clk) begin
+    if (sram_checking && !scan_mode) check_sram_enables();
+    if (main_in_reset) begin
+      clear_plans();
+      sram_checking = 1'b1;
+    end
+  end
+
+  // Drop the plans, since a main reset clears the windows, buffers and pipeline
+  task automatic clear_plans();
+    read_plan.delete();
+    write_plan.delete();
+    store_plan.delete();
+    drain_plan.delete();
+    read_current = '0;
+    drain_current = '0;
+    drain_started = 1'b0;
+    drain_reading = 1'b0;
+    read_epoch = 0;
+    fill_epoch = 0;
+    coef_epoch = 0;
+  endtask
+
+  // Find the first bank of the segment read, the one whose neighbour below is not read
+  function automatic access_t reads_seen();
+    access_t access;
+    access = '0;
+    for (int w = 0; w < 2; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (mxe_sram_watch::bank_read[8 * w + b] && !mxe_sram_watch::bank_read[8 * w + (b + 7) % 8]) begin
+          access.window = 1'(w);
+          access.bank = 3'(b);
+          access.address = mxe_sram_watch::bank_address[8 * w + b];
+        end
+      end
+    end
+    return access;
+  endfunction
+
+  task automatic check_sram_enables();
+    logic [15:0] banks;
+    access_t seen;
+    access_t planned;
+    int first;
+    logic [8:0] row;
+    sram_cycles_checked++;
+
+    // Check reference reads against the load in decode or the next one
+    if (mxe_sram_watch::bank_read != '0) begin
+      seen = reads_seen();
+      banks = '0;
+      for (int i = 0; i < 3; i++) banks[8 * int'(seen.window) + (int'(seen.bank) + i) % 8] = 1'b1;
+      while (read_plan.size() > 0 && read_plan[0] == read_current && read_plan[0] != seen) begin
+        void'(read_plan.pop_front());
+      end
+      if (banks != mxe_sram_watch::bank_read || read_plan.size() == 0 || read_plan[0] != seen) begin
+        planned = read_plan.size() > 0 ? read_plan[0] : '0;
+        fail({$sformatf("reference banks %b read at %0d with no load planned for them", mxe_sram_watch::bank_read,
+                        seen.address),
+              $sformatf(" (next load at bank %0d of window %0d, address %0d)", planned.bank, planned.window,
+                        planned.address)});
+      end
+      read_current = seen;
+    end
+
+    // Check fill writes against the next beat
+    if (mxe_sram_watch::bank_write != '0) begin
+      banks = '0;
+      first = 0;
+      if (write_plan.size() > 0) begin
+        first = 8 * int'(write_plan[0].window) + int'(write_plan[0].bank);
+        banks[first] = 1'b1;
+        banks[first + 1] = 1'b1;
+      end
+      if (write_plan.size() == 0 || mxe_sram_watch::bank_write != banks ||
+          mxe_sram_watch::bank_address[first] != write_plan[0].address) begin
+        fail($sformatf("reference banks %b written with no fill beat planned for them", mxe_sram_watch::bank_write));
+      end else begin
+        void'(write_plan.pop_front());
+      end
+    end
+
+    // Check stores against the next STORE
+    if (mxe_sram_watch::buffer_write != '0) begin
+      if (store_plan.size() == 0 || mxe_sram_watch::buffer_write != 2'(1 << store_plan[0][8]) ||
+          mxe_sram_watch::buffer_address[store_plan[0][8]] != store_plan[0][7:0]) begin
+        fail($sformatf("coefficient buffers %b written with no STORE planned for them", mxe_sram_watch::buffer_write));
+      end else begin
+        void'(store_plan.pop_front());
+      end
+    end
+
+    // Check drain reads against the row read last or the next row of the committed blocks
+    if (mxe_sram_watch::buffer_read != '0) begin
+      row = {mxe_sram_watch::buffer_read[1], mxe_sram_watch::buffer_address[mxe_sram_watch::buffer_read[1]]};
+      if (mxe_sram_watch::buffer_read == 2'b11 || ((!drain_reading || row != drain_current) && !drain_next(row))) begin
+        fail($sformatf("coefficient buffers %b read at %0d with no drain row planned for them",
+                       mxe_sram_watch::buffer_read, row[7:0]));
+      end
+      drain_current = row;
+      drain_reading = 1'b1;
+    end
+  endtask
+
+  // Step the drain plan to the row read, if that row comes next
+  function automatic bit drain_next(input logic [8:0] row);
+    logic [8:0] next;
+    if (drain_plan.size() == 0) return 1'b0;
+    if (drain_started && int'(drain_current[7:0]) + 1 < int'(drain_plan[0][8:0])) begin
+      next = {drain_plan[0][9], drain_current[7:0] + 8'd1};
+      return row == next;
+    end
+    if (drain_started) begin
+      void'(drain_plan.pop_front());
+      if (drain_plan.size() == 0) return 1'b0;
+    end
+    drain_started = 1'b1;
+    return row == {drain_plan[0][9], 8'd0};
+  endfunction
 
   // Place this ring_clk edge against the ring reset input
   task automatic track_ring_reset();
@@ -1164,6 +1353,8 @@ module mxe_tb;
     $display("fill_ready low cycles: %0d", fill_low);
     $display("taken at F1 or F2 and lost: operations %0d, beats %0d, rows %0d; edges in reset checked %0d",
              lost_ops, lost_beats, lost_rows, reset_edges_checked);
+    $display("SRAM enables checked in %0d cycles, %0d models", sram_cycles_checked, mxe_sram_watch::models_seen);
+    if (mxe_sram_watch::models_seen != 18) fail("SRAM models not all reporting");
     if (scan_resets > 0) $display("resets in scan mode: %0d", scan_resets);
     if (base_latency >= 0) $display("COST latency from an idle port: %0d cycles", base_latency);
     if (worst_bypass >= 0) begin

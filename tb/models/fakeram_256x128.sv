@@ -10,6 +10,7 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  int index;
 
   // Store the written word, read the old one
   always_ff @(posedge clk) begin
@@ -20,6 +21,21 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Find this buffer in the activity record, where a model outside the engine has no place
+  initial begin
+    index = mxe_sram_watch::number_after($sformatf("%m"), "u_coef_sram");
+    if (index >= 0) mxe_sram_watch::models_seen++;
+  end
+
+  // Record the pins at each edge
+  always @(posedge clk) begin
+    if (index >= 0) begin
+      mxe_sram_watch::buffer_read[index] = ce_in && !we_in;
+      mxe_sram_watch::buffer_write[index] = ce_in && we_in;
+      mxe_sram_watch::buffer_address[index] = addr_in;
     end
   end
 
