@@ -76,15 +76,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set cells {}
   set nets {}
   foreach {inst cell fast slow buffer old net} $added {
-    lappend cells $buffer
-    lappend nets $old $net
+    if {$cell ne "swap"} {
+      lappend cells $buffer
+      lappend nets $old $net
+    }
   }
   mxe_route_changes $cells $nets
   mxe_extract 5_2_route_sram
   mxe_sram_learn_delays $added
-  lappend delays {*}$cells
+  lappend delays {*}[lmap {inst cell fast slow buffer old net} $added {set buffer}]
 }
-lassign [mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, after [llength $delays] delay cells"] late early
+lassign [mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, after [llength $delays] delay cells and swaps"] late early
 
 # Repair hold on the SRAM inputs that the later clocks cost. The wires are extracted here, so
 # the margin covers only the 2 ps by which sign-off read hold worse than the flow's final report.

@@ -90,48 +90,31 @@ proc mxe_leaf_changes {chains} {
   return $changes
 }
 
-# Expected hold buffers on a hop to a flop on another leaf, by how much later its clock
-# arrives at the fast corner than the source's. Counted after hold repair to a 12 ps margin
-# in run cts-scan4; a hop within one leaf needed none.
-proc mxe_hop_buffers {later} {
-  if {$later < 2.0} {
-    return 0.08
-  } elseif {$later < 6.0} {
-    return 0.15
-  } elseif {$later < 8.0} {
-    return 0.3
-  } elseif {$later < 12.0} {
-    return 0.6
-  }
-  return 0.9
-}
-
 # Walk each chain from its first flop to the next flop that costs least, among the next
-# flops of the stitched order within reach: its distance in um, plus the penalty for each
-# hold buffer that the hop is expected to need. The first and last flops stay where they are.
+# flops of the stitched order within reach: its distance in um, plus a penalty if it hangs on
+# another leaf. Hold repair put a buffer on about every second hop between leaves, whichever
+# leaf was clocked first. The first and last flops stay where they are.
 proc mxe_order_chain {chain reach penalty} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set facts {}
   foreach flop [lrange $chain 1 end-1] {
     lassign [mxe_pin_center [$flop findITerm SI]] x y
-    lappend facts [list $flop [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $flop] 0] \
-      [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]]
+    lappend facts [list $flop [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $flop] 0]]
   }
   set first [lindex $chain 0]
   lassign [mxe_pin_center [$first findITerm SI]] x y
-  set current [list $first [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $first] 0] \
-    [get_property [get_pins [$first getName]/CLK] arrival_min_rise]]
+  set current [list $first [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex [mxe_flop_leaf $first] 0]]
   set order [list $first]
   while {[llength $facts]} {
-    lassign $current flop x y leaf arrival
+    lassign $current flop x y leaf
     set best 0
     set best_cost 1e9
     set index 0
     foreach fact [lrange $facts 0 [expr {$reach - 1}]] {
-      lassign $fact next next_x next_y next_leaf next_arrival
+      lassign $fact next next_x next_y next_leaf
       set cost [expr {abs($next_x - $x) + abs($next_y - $y)}]
       if {$next_leaf ne $leaf} {
-        set cost [expr {$cost + $penalty * [mxe_hop_buffers [expr {$next_arrival - $arrival}]]}]
+        set cost [expr {$cost + $penalty}]
       }
       if {$cost < $best_cost} {
         set best $index
@@ -215,9 +198,9 @@ proc mxe_chain_length_um {chains} {
   return $total
 }
 
-# Flops within reach of each step, and the cost of a hold buffer in um of scan wire
-set ::mxe_scan_reach 192
-set ::mxe_scan_penalty 20.0
+# Flops within reach of each step, and the cost of a hop to another leaf in um of scan wire
+set ::mxe_scan_reach 600
+set ::mxe_scan_penalty 30.0
 
 # Reorder every chain and report the hops before and after
 proc mxe_reorder_chains {stitched_file order_file report} {

@@ -359,7 +359,7 @@ proc mxe_report_sram_clocks {path title} {
 # Delay cells for SRAM clocks that lead their drivers too far on extracted wires, with
 # their added delay at the fast and slow corners, which each pass measures again
 set ::mxe_sram_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-set ::mxe_sram_delay_estimates {BUFx2_ASAP7_75t_R {13.0 30.0} BUFx2_ASAP7_75t_L {10.5 24.0} BUFx2_ASAP7_75t_SL {8.5 19.0}}
+set ::mxe_sram_delay_estimates {BUFx2_ASAP7_75t_R {14.0 33.0} BUFx2_ASAP7_75t_L {7.0 16.0} BUFx2_ASAP7_75t_SL {6.5 11.0} swap {2.0 5.0}}
 set ::mxe_sram_delay_guard 2.0
 
 proc mxe_extract {name} {
@@ -380,7 +380,7 @@ proc mxe_sram_add_delay {inst cell index} {
   set input [$sram_buffer findITerm A]
   set old [$input getNet]
   set buffer [odb::dbInst_create $block $master "sram_clock_delay_$index"]
-  set net [odb::dbNet_create $block "sram_clock_delay_$index"]
+  set net [odb::dbNet_create $block "sram_clock_delayed_$index"]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net
@@ -413,6 +413,19 @@ proc mxe_sram_delay_pass {pass} {
       set offset [mxe_window_offset [expr {$fast + $fast_delay}] [expr {$slow + $slow_delay}] $window]
       if {$best eq "" || $miss < [lindex $best 1] || ($miss == [lindex $best 1] && $offset < [lindex $best 2])} {
         set best [list $cell $miss $offset]
+      }
+    }
+
+    # Swap an LVT clock buffer to its RVT twin where no delay cell fits, for a few ps more
+    set sram_buffer [[mxe_driver [[$inst findITerm clk] getNet]] getInst]
+    set slower [regsub {_ASAP7_75t_L$} [[$sram_buffer getMaster] getName] {_ASAP7_75t_R}]
+    if {$best eq "" && $slower ne [[$sram_buffer getMaster] getName]} {
+      lassign [dict get $::mxe_sram_delay_estimates swap] fast_delay slow_delay
+      if {$fast + $fast_delay <= $fast_high && $slow + $slow_delay <= $slow_high} {
+        $sram_buffer swapMaster [[ord::get_db] findMaster $slower]
+        lappend added $inst swap $fast $slow $sram_buffer "" ""
+        puts [format "sram clocks: pass %d, %s leads by %.1f ps too much, swapping its buffer to %s" $pass [$inst getName] $need $slower]
+        continue
       }
     }
     if {$best eq ""} {
