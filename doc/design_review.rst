@@ -72,10 +72,11 @@ the testbench's own header.
      - The SRAM clock pins hang on the register tree, each SRAM clocked 0 to
        40 ps before its drivers, with pin channels sized for three hold
        buffers an input.
-     - routed runs route-mc6 and route-mc6b: SRAM clock arrivals against
-       their drivers (no SRAM after a driver, three lead by up to 48 ps at
-       SS, listed as open), 20 hold buffers on SRAM inputs in route-mc6,
-       hold slack at FF in sign-off
+     - routed runs route-mc6 to route-mc6e: SRAM clock arrivals against
+       their drivers; since route-mc6e the window is set on extracted wires
+       after routing and every SRAM leads its drivers by 3 to 37 ps at both
+       corners; 51 hold buffers on SRAM inputs in route-mc6e, hold slack at
+       FF in sign-off
    * - R7
      - ``rst_n`` falls between edges while ``op_ready`` is 1, and the
        sequencer hands over an operation at the next edge that the reset

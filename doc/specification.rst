@@ -241,9 +241,13 @@ input directly.
      - 10 ns
 
 Every flop but the reset synchronizers is a scan flop. There are sixteen
-chains on ``clk`` and one on ``ring_clk``, so no chain mixes clocks, and they
-are stitched by location after the first global placement. No chain ends on
-a synchronizer's first stage. Clock gates are the kit's ICG cells behind
+chains on ``clk`` and one on ``ring_clk``, so no chain mixes clocks. They
+are stitched by location after the first global placement, each up one half
+of a vertical strip and down the other, and reordered inside each chain once
+the clock tree stands, so that a hop rarely goes to a flop on another leaf
+that is clocked later. Membership, ends and lengths stay as stitched. No
+chain ends on a synchronizer's first stage. The layout writes the order of
+every chain (chain, position, flop) for the test team. Clock gates are the kit's ICG cells behind
 ``mxe_clock_gate``, with the test enable on ``scan_en``. ``scan_mode``
 bypasses both reset synchronizers, so the tester drives the domain resets
 from ``rst_n`` and ``ring_rst_n`` directly. The flow's constraints leave
@@ -320,6 +324,11 @@ counted) and 14,045 um2 of macros give a die of 268.92 um by 179.28 um
 (3:2) and a core of 264.60 um by 174.96 um at 46% utilization at the
 floorplan.
 
+After the clock trees, the scan reorder and hold repair, run route-mc6e has
+44,409 standard cells placed and 50,428 routed (taps, fill and decaps
+aside), 3,780 of them hold buffers. The planned size of about 50,000 cells
+at ``MATRIX_COUNT`` = 6 holds.
+
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
 core of at least 172 um. The SRAM inputs need 50 ps of hold at every corner
 against a scan flop's clock-to-output of about 30 ps at FF, so each of the
@@ -378,6 +387,29 @@ on the register tree, with each SRAM clocked 0 to 40 ps before the flops that
 drive it. A scattered macro tree spreads the SRAM clocks by up to 165 ps, and
 every 12 ps of late SRAM clock adds another hold buffer to each of its
 inputs. ``ring_clk`` has its own small tree in the south of the middle band.
+
+The window is set on extracted wires after detailed routing. The drivers'
+slow arrivals move by 20 to 30 ps between the tree's estimate, the global
+routes and the extracted wires, while an SRAM's own buffer beside its pin
+hardly moves, so no earlier stage can place an SRAM inside 40 ps at both
+corners. An SRAM that still leads its drivers by more than 40 ps at either
+corner gets a ``BUFx2`` ahead of its clock buffer, in the Vt that lands it
+nearest the middle of its window, or its LVT clock buffer is swapped to the
+RVT twin where no delay cell fits. Hold on its inputs is then repaired again
+on the extracted wires.
+
+Hold margins
+------------
+
+Hold is repaired after the clock tree and again on global routes, each time
+to 12 ps above the 8 ps hold uncertainty. The margin is what an endpoint can
+lose after the last repair. Of the 4,789 endpoints within 30 ps of a hold
+miss on the global routes of run route-scan1, none lost more than 9.7 ps on
+the extracted wires (8.3 ps of 8,138 in route-mc6e), and sign-off read the
+worst hold of route-mc6c 1.8 ps below the flow's own final report (+9.4 ps
+against +11.2 ps). The sum, 11.5 ps, is rounded up to 12 ps. The repair after the SRAM clock delays works on
+extracted wires, so its margin is 4 ps, which covers the difference to
+sign-off twice over.
 
 Timing budgets
 --------------
