@@ -111,6 +111,66 @@ decided something are beside this file.
      - 0
      - 22,544
      - 52,629
+   * - route-scan1
+     - trial flow change
+     - GDS
+     - +24.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - -
+     - -
+   * - route-scan4
+     - trial flow change
+     - GDS
+     - +20.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 22,316
+     - 49,808
+   * - route-mc6d
+     - 54dac54
+     - GDS
+     - +21.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 22,452
+     - 51,444
+   * - route-scan6
+     - trial flow change
+     - GDS
+     - +13.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 22,428
+     - 51,398
+   * - route-mc6e
+     - 8662981
+     - GDS
+     - +21.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 22,381
+     - 50,446
+   * - eco-mc6e
+     - 8662981
+     - ECO on route-mc6e, GDS
+     - +5.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 22,380
+     - 50,447
 
 Records:
 
@@ -131,3 +191,8 @@ Records:
 - ``signoff_mc6c.rst``: the full sign-off run on route-mc6c.
 - ``eco_mc6c.rst``: the kit update by ECO on route-mc6c and the sign-off of
   ``mxe_eco``.
+- ``route_mc6e.rst``: the scan chain reorder after the tree, the derived
+  hold margin, the SRAM clock window set after routing, the keep-out's
+  blockages in the final DEF, and the trials on the way (route-scan1 to
+  cts-scan7, cts-sram3).
+- ``signoff_mc6e.rst``: the full sign-off runs on route-mc6e and on its ECO.
