@@ -143,7 +143,7 @@ check-floorplan-case:
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<
 
-# Sign-off of the final layout: structure and crossings, timing alone, then every check, and the ECO's
+# Sign-off of the final layout: structure and crossings, timing alone, then every check, the ECO's, and the views of both
 SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
 
 signoff-struct: $(FLOW_RESULTS)/6_final.def
@@ -157,6 +157,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	status=$$?; \
 	$(MAKE) checks check-xprop-routed equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
 	$(MAKE) signoff-eco || exit 1; \
+	$(MAKE) views views-eco || exit 1; \
 	exit $$status
 
 # Late kit release, written from the installed kit outside the repository

@@ -17,7 +17,7 @@ view_libs = $(foreach vt,LVT RVT SLVT, \
 # The ECO keeps the first close's chains and writes no chain files, so its views take them from there
 VIEW_SCAN_RESULTS ?= $(VIEW_RESULTS)
 
-VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
+VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.odb mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv scan_chains.txt scan_order.txt)
 
 .PHONY: views views-eco
@@ -40,7 +40,11 @@ define run_view_step
 	@grep "^views:" $(4)
 endef
 
-# Copy the layout, the netlist and the parasitics that the final stage wrote
+# Copy the routed database, the layout, the netlist and the parasitics that the final stage wrote
+$(VIEW_OUT)/mxe.odb: $(VIEW_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/6_final.odb $@
+
 $(VIEW_OUT)/mxe.gds: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -57,8 +61,13 @@ $(VIEW_OUT)/mxe.spef: $(VIEW_RESULTS)/6_final.def
 	cp $(VIEW_RESULTS)/6_final.spef $@
 
 # Abstract, constraints and timing models, each in a session of its own
-$(VIEW_OUT)/mxe.lef: $(VIEW_RESULTS)/6_final.def flow/views.tcl
+$(VIEW_OUT)/mxe_full.lef: $(VIEW_RESULTS)/6_final.def flow/views.tcl
 	$(call run_view_step,lef,SS,,$@.log)
+
+# The router's abstract covers the whole block on every layer, so open the keep-out on the
+# layers that the block leaves empty there, for the monitor that the parent places in it
+$(VIEW_OUT)/mxe.lef: $(VIEW_OUT)/mxe_full.lef $(VIEW_OUT)/mxe_pins.csv scripts/abstract_keepout.py
+	$(PYTHON) scripts/abstract_keepout.py $< $(VIEW_OUT)/mxe_pins.csv $@
 
 $(VIEW_OUT)/mxe_%.sdc: $(VIEW_RESULTS)/6_final.def flow/views.tcl $(SDC_FILES)
 	$(call run_view_step,sdc,SS,$(abspath constraints/mxe_$*.sdc),$@.log)

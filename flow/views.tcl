@@ -5,8 +5,8 @@ read_db $::env(MXE_VIEW_DB)
 
 # Write the abstract
 if {$step eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out/mxe.lef
-  puts "views: wrote $out/mxe.lef"
+  write_abstract_lef -bloat_occupied_layers $out/mxe_full.lef
+  puts "views: wrote $out/mxe_full.lef"
   exit
 }
 
