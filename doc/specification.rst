@@ -374,9 +374,12 @@ vias, and a mesh on M8 and M9. Signals route on M1 to M7. The block's supply
 pins are the M9 straps. The drop budget is 3% per rail (21 mV at TT). The
 macros take 4 mW for each ``fakeram_256x64`` and 7 mW for each
 ``fakeram_256x128``, 78 mW in all, and the logic adds about 25 mW, so the
-straps are sized for at least 150 mA per rail. As a block inside the SoC, its
-3% is the share of the drop budget that the SoC gives this level, and the
-SoC's own grid takes the rest.
+straps are sized for at least 150 mA per rail. Drops in a hierarchy add, so
+the 3% is shared with the SoC's grid. The block takes 1.5% from its feed
+points to its cells, and the SoC keeps 1.5% (10.5 mV) for its grid from the
+bumps to the feed points. Sign-off holds the block to its 1.5% as a goal. The
+feed points assume a parent grid of horizontal straps at a 40 um pitch
+across the block's M9 pins.
 
 Clock structure
 ---------------
@@ -462,7 +465,9 @@ Sign-off
 because the block has no hardened partition. The block is flat because the one-cycle bypass
 loop and the column bus cross every lane slice, so no slice can be hardened
 apart without registering them. Its limits hold the clocks, port budgets,
-cell ceiling, drop limit, layers, macro powers and the throughput goal. The
+cell ceiling, drop limit, layers, macro powers, the outline and the
+throughput goal, and the project adds the block's share of the drop as a
+goal. The
 throughput goal reads the figure ``row_ops_per_cycle`` of the workload run,
 which holds ``op_valid`` high with every operation class in the order that the
 transform, interpolation and motion-search kernels use, keeps the fill and

@@ -59,6 +59,12 @@ sources.VSS = [
   ["M9", 254.66, 10.0], ["M9", 254.66, 50.0], ["M9", 254.66, 90.0], ["M9", 254.66, 130.0], ["M9", 254.66, 170.0]
 ]
 
+# The block's share of the 3% drop per rail, because the parent's grid from the bumps to these
+# feed points adds its own drop and keeps the other 1.5%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 # Functional and scan shift modes
 [[mode]]
 name = "func"
