@@ -1,0 +1,416 @@
+Matrix engine integration notes
+===============================
+
+The matrix engine (MXE) is a hard block of 268.92 um by 179.28 um on ASAP7,
+with its own power grid up to M9, full scan and two clocks. You place one
+copy in each of the SoC's four encoder pipes, next to the pipe's sequencer,
+fetch DMA, quantizer and mode decision. The cell is ``mxe``, with the
+default ``MATRIX_COUNT`` of 6. Do not override the parameter, because the
+layout, the views and sign-off are all for six matrices.
+
+What the ports, operations and ring registers do is given in the interface
+document (Matrix engine interface). The floorplan, clocking and budgets are
+derived in the specification (Matrix engine specification). This note gives
+what you need in the SoC around them.
+
+Views
+-----
+
+Two routed layouts are delivered. The first close is built with the kit as
+installed. The ECO layout is the first close after the kit's late update,
+and is the one to place in an SoC that uses the late kit. Both pass
+sign-off. The views of each are written by one make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - folder
+     - layout
+   * - ``make views``
+     - ``build/views/base``
+     - first close, timed with the installed kit
+   * - ``make views-eco``
+     - ``build/views/eco``
+     - ECO, timed with the late kit from ``make kit-late``
+
+``make signoff`` runs both at its end. Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mxe.odb``
+     - the routed database
+   * - ``mxe.gds``
+     - layout, merged with the cells' layouts; each SRAM is an empty cell
+   * - ``mxe.def``
+     - routed DEF, with the keep-out's blockages
+   * - ``mxe.v``
+     - routed netlist with scan and clock trees, without taps, fill and
+       decaps
+   * - ``mxe.spef``
+     - parasitics of the routed wires, as the layout flow extracted them
+   * - ``mxe.lef``
+     - abstract, with the keep-out opened (see Keep-out)
+   * - ``mxe_SS.lib``, ``mxe_TT.lib``, ``mxe_FF.lib``
+     - timing models, one corner each (see Timing views)
+   * - ``mxe_func.sdc``, ``mxe_shift.sdc``
+     - the block's constraints of each mode, as the timer read them
+   * - ``mxe_pins.csv``
+     - pin order, die, SRAM places and keep-out
+   * - ``scan_chains.txt``, ``scan_order.txt``
+     - scan chain list and order (see Scan)
+
+The SPEF and the timing models come from the layout flow's extraction.
+Sign-off extracts the layout again with its own tools, and its figures are
+the ones given below.
+
+Pins
+----
+
+Every signal pin is on the die edge. Buses are in bit order, bit 0 first
+from the south on the west and east edges and from the west on the south
+edge. ``mxe_pins.csv`` gives each pin's edge, order, layer and position in
+um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span
+   * - west
+     - M4
+     - 197: ``fill_*`` from the south, then ``op_*``
+     - y = 46.4 to 132.9 um, the middle band between the reference windows
+   * - east
+     - M4
+     - 164: ``coef_data[63:0]`` from the south, then the coefficient
+       controls, ``cost_*`` and ``coef_data[127:64]``
+     - y = 2.7 to 176.6 um, beside the coefficient buffers
+   * - south
+     - M5
+     - 58: from the west ``ring_*``, ``ring_clk``, ``ring_rst_n``,
+       ``clk``, ``rst_n``, then ``scan_*``
+     - x = 184.8 to 231.8 um
+
+Place the sequencer and the DMA on the west, the quantizer and mode
+decision on the east, and the ring, clocks, resets and test access on the
+south. The port budgets below assume these neighbours. Each bus is ordered
+so that its wires need not cross between the block and a neighbour that
+keeps the same order.
+
+Keep-out
+--------
+
+The keep-out is the square from (82.134, 82.08) to (97.134, 97.08) um, a
+third of the die width in from the west edge and at mid height. It is for
+the SoC's process and thermal monitor, which you place inside it. The block
+has no cells there and no wire on M1 to M4. Its DEF and database carry a
+placement blockage and routing blockages on M1 to M4 over the square, and
+its followpin rails stop at the square's edges. Wires of M5 to M7 and the
+supply straps of M5 to M9 do cross it.
+
+The abstract that the layout tool writes covers the whole block on every
+layer. ``mxe.lef``
+opens the keep-out in the obstructions of M1 to M4 and of the Vt implant
+layers, so that the monitor and its own wiring on those layers are legal
+against the block. Over the rest of the block, M1 to M9 are obstructed.
+Route the parent's signals around the block, and its supply on the Pad
+layer above M9.
+
+The block provides no path to the monitor. Its connections must reach the
+square through the block's area, on M1 to M4 only inside the square and on
+M5 to M9 over it, and the block reserves no channel or feedthrough for
+them. This is open (see the README).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+     - mean arrival at the registers (SS, TT, FF)
+   * - ``clk``
+     - 1.0 GHz, 100 MHz in shift
+     - everything but the ring node
+     - 310, 224, 175 ps
+   * - ``ring_clk``
+     - 100 MHz
+     - ring node and ring registers
+     - 67, 49, 39 ps
+
+The arrivals are sign-off's figures for the first close (run
+signoff-mc6e). The clocks are asynchronous to each other. They meet only at
+the block's own synchronizers and handshakes, so you need no relation
+between them. The SRAMs are clocked on the register tree, 3 to 37 ps ahead
+of the flops that drive them.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. Balance the parent's clock to the registers that talk
+to the block against these arrivals, or time the paths across the boundary
+with the timing models, which include them.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Both
+are asynchronous and active low. You may assert and release either at any
+time and in any order, with or without the other. Inside, a flop that the
+input clears catches it at once, and two more flops of the domain's clock
+synchronize assertion and release. The domain's registers are in reset from
+the third clock edge after the input falls to the third edge after it
+rises, and its ready and valid outputs are 0 from that third edge until
+their registers set them again. The interface document gives the edges
+exactly (Resets).
+
+The first flop catches a low pulse of any width above its own minimum reset
+pulse, which the kit gives as about 50 ps at SS for an edge of 40 ps. Give
+each reset pin a pulse of at least 100 ps, so that the input buffer and the
+wire cannot narrow it below that. The block does not check the pulse width.
+
+After ``rst_n`` rises, ``op_ready`` stays low for at most five more cycles.
+An operation or a fill beat offered in the first cycle after ``op_ready`` or
+``fill_ready`` rises is taken and executed normally. Reset the quantizer's
+input with the same ``rst_n``, because a drain that a reset cuts ends
+without ``coef_last``.
+
+You need not write CONFIG again after a main reset. The ring side sends its
+copy of CONFIG to the main domain by itself, within 12 ``ring_clk`` cycles,
+and STATUS bit 3 (``configured``) shows when it has arrived. Operations in
+that window use ``cost_shift`` = 0, so hold off COST operations until
+``configured`` reads 1 when that matters.
+
+A ring reset alone returns the ring's CONFIG register to 0x00 but leaves the
+main domain's copy, so operations keep the written ``cost_shift`` while the
+ring reads 0x00. A later main reset would then bring 0x00 across. Write
+CONFIG again after every ring reset.
+
+Scan
+----
+
+The block has 17 scan chains. Chains 0 to 15 are on ``clk``, and chain 16
+is on ``ring_clk``, so no chain mixes clocks. Every flop is a scan flop
+except the three reset synchronizer flops of each domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - end to end
+   * - 0 to 6, 8 to 14
+     - ``clk``
+     - 598 flops
+     - not inverted
+   * - 7, 15
+     - ``clk``
+     - 599 flops
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 44 flops
+     - not inverted
+
+Each scan flop passes its inverted state to the next flop, so a chain of an
+odd length inverts from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+   * - shift
+     - 1
+     - 1
+     - both at up to 100 MHz
+   * - capture
+     - 1
+     - 0
+     - at the shift frequency
+
+``scan_en`` also opens every clock gate, so that each flop shifts. Only
+shift is timed with ``scan_mode`` at 1. Capture runs the functional paths,
+which are timed at 1.0 GHz in the functional mode, so capture at the shift
+frequency is safe. At-speed capture is not part of the timed modes.
+
+In scan mode both reset synchronizers are bypassed, and each domain follows
+its reset pin directly, so the tester drives the domain resets. Hold each
+reset steady while you shift. To apply or release a reset in capture, change
+the pin at least 1 ns before the next clock edge, which is the bound that
+the constraints place on a reset path into the registers.
+
+``scan_chains.txt`` lists each chain's clock, length and end flops, and
+``scan_order.txt`` gives one line per flop with its chain and its position,
+0 being the flop next to ``scan_in``. The order is traced through the
+view's own netlist when the view is written. The ECO layout keeps the first
+close's chains and order.
+
+Power
+-----
+
+The block's supply pins are the straps on M9, 1.6 um wide and vertical,
+from y = 2.15 to 177.13 um. VDD straps are centred at x = 9.66 um and every
+10 um up to 259.66 um, and VSS straps at x = 14.66 um and every 10 um up to
+264.66 um, 26 of each. Below them the block's grid runs M8 and M9 as a mesh,
+M7 where M8 needs vias, M5 and M6 straps, and the M1 and M2 followpins.
+
+Join the straps from above, on the Pad layer. The drop analysis feeds each
+rail where a parent grid of horizontal straps at a 40 um pitch crosses its
+pins, at y = 10, 50, 90, 130 and 170 um on 25 of the 26 straps (the
+easternmost strap of each rail has no feed point in the analysis). A parent
+grid that is sparser than that, or that misses these crossings, gives the
+block a larger drop than the figure below.
+
+The drop budget is 3% per rail (21 mV at 0.7 V). Drops in a hierarchy add,
+so the budget is shared. The block takes 1.5% from its feed points to its
+cells, and sign-off holds it to that share. The parent keeps the other
+1.5% (10.5 mV) for its grid from the bumps to the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop, worst rail
+     - 1.37% (9.6 mV) against the block's 1.5%
+     - signoff-mc6e, first close and ECO alike
+   * - workload power at TT
+     - 142.0 mW, 129.3 mW of it in the SRAMs (estimate)
+     - signoff-mc6e
+
+The SRAM power is the typical model's power with the 4 mW for each
+``fakeram_256x64`` and 7 mW for each ``fakeram_256x128`` that the
+specification assumes on top.
+
+Timing views
+------------
+
+Each timing model is written from the routed block with the extracted
+wires, in a session that loads one corner only. With several corners
+loaded, every model would take the slow corner's clock-to-output and hide
+hold misses in the parent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - conditions
+   * - ``mxe_SS.lib``
+     - SS, 0.63 V, 100 C
+   * - ``mxe_TT.lib``
+     - TT, 0.70 V, 25 C
+   * - ``mxe_FF.lib``
+     - FF, 0.77 V, 0 C
+
+The models are written in the functional mode, with ``scan_en`` and
+``scan_mode`` at 0, 5% derates on cells and wires (early 0.95, late 1.05),
+and 10% on the SRAM arcs, whose Liberty is typical only. They leave the
+input drivers out, because the parent's netlist has its own. The SDC files
+are the block's own modes as the timer read them, with a ``BUFx4`` driving
+every input and 5 fF on every output.
+
+Meet these budgets at the block's pins, counted from the mean clock arrival
+at its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - inputs arrive by
+     - outputs leave you
+   * - ``op_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``fill_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``coef_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``cost_*``
+     - ``clk``
+     - 
+     - 400 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 15, ``scan_en``,
+       ``scan_mode``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - 40% of the period
+     - 40% of the period
+
+An input must hold until the clock edge at the block's registers (a minimum
+delay of 0). Every input but ``coef_ready`` goes straight into a register
+near its pin, and every output leaves from a register. ``coef_ready`` drives
+the enables of the coefficient output register and its skid buffer
+directly, so give it the earliest arrival that the quantizer allows. The
+block's inputs are timed with a ``BUFx4`` driving them and its outputs with
+5 fF, so keep each boundary wire within that.
+
+The resets are asynchronous. Within the block, each reaches its registers
+within 1 ns.
+
+Kit update
+----------
+
+The kit's late release bans ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` in every
+Vt and the SLVT ``XOR2`` and ``XNOR2`` cells, and raises wire capacitance by
+12% on M1 to M3 and 8% on M4 to M7. ``make kit-late`` writes it from the
+installed kit into ``build/kit_late``, and ``make eco`` takes the first
+close's routed database through it. The ECO layout is in ``build/eco``, and
+its views in ``build/views/eco``.
+
+The ECO swapped the 39 banned instances of the first close (banned buffers
+to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT), added one
+buffer, and rerouted the changed nets. It changed 40 of 57,360 instances
+(0.07%), and left the SRAMs, pins, outline, keep-out, clock tree and scan
+chains as they were. Both layouts pass sign-off (runs signoff-mc6e and
+eco-mc6e). With the late kit the worst setup slack at SS is +23.3 ps and the
+worst hold slack at FF +12.1 ps, against +33.4 ps and +12.2 ps for the first
+close with the installed kit.
+
+The pins, the abstract and the scan views are the same for both layouts,
+so you can change from one to the other without changes in the parent's
+floorplan or test program. Only the timing models, the netlist, the
+parasitics and the GDS differ.
+
+Estimates
+---------
+
+These figures rest on the kit's abstract SRAM models, whose Liberty is
+typical only, and are estimates:
+
+- every timing path into or out of an SRAM, timed with a 10% derate on the
+  SRAM arcs at every corner,
+- the SRAM clock window of 0 to 40 ps, which is measured on the layout
+  flow's extracted wires and not by sign-off,
+- the SRAM power and hence the workload power and the static drop.
+
+The kit ships no layout for its SRAMs, so the GDS holds each of them as an
+empty cell. Replace them with the SoC's own memories before tape-out, and time
+and check the block again with their models.
