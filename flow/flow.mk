@@ -146,6 +146,9 @@ early: $(FLOW_RESULTS)/3_place.def
 # Sign-off of the final layout: structure and crossings, timing alone, then every check, the ECO's, and the views of both
 SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
 
+# Sign-off's threads do not change the layout, so its full runs take more than the flow's four
+SIGNOFF_THREADS ?= 6
+
 signoff-struct: $(FLOW_RESULTS)/6_final.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only crossings,structure -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/struct
 
@@ -153,7 +156,7 @@ signoff-timing: $(FLOW_RESULTS)/6_final.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only slack,electrical -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/timing
 
 signoff: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(FLOW_THREADS); \
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(SIGNOFF_THREADS); \
 	status=$$?; \
 	$(MAKE) checks check-xprop-routed equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
 	$(MAKE) signoff-eco || exit 1; \
@@ -233,7 +236,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 # Sign-off of the ECO, with the checks that sign-off does not make
 signoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/eco; \
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/eco; \
 	status=$$?; \
 	$(MAKE) check-eco || exit 1; \
 	exit $$status

@@ -6,6 +6,7 @@ import hashlib
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 from count_banned import BANNED_LIST, KIT_LEFS, ListError, read_banned
@@ -239,13 +240,22 @@ def main():
             return 1
         return 0
 
-    # Refuse a folder inside a work tree, since no kit file may enter the repository
+    # Refuse a folder of a work tree that git would take in, since no kit file may enter the
+    # repository. An ignored folder, such as build/ in a fresh clone, is accepted.
     out = os.path.realpath(args.out)
     folder = out
     while folder != os.path.dirname(folder):
         if os.path.exists(os.path.join(folder, ".git")):
-            print(f"late_kit: FAIL, {out} lies inside the work tree {folder}")
-            return 1
+            ignored = subprocess.run(["git", "-C", folder, "check-ignore", "-q", "--no-index", out],
+                                     capture_output=True)
+            if ignored.returncode == 1:
+                print(f"late_kit: FAIL, {out} lies inside the work tree {folder} and is not ignored")
+                return 1
+            if ignored.returncode != 0:
+                print(f"late_kit: FAIL, git could not tell whether {out} is ignored: "
+                      f"{ignored.stderr.decode().strip()}")
+                return 1
+            break
         folder = os.path.dirname(folder)
     print(f"late_kit: reading {args.kit} and {args.banned}, writing {out}")
     staging = out + ".partial"
