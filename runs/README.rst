@@ -171,6 +171,26 @@ decided something are beside this file.
      - 0
      - 22,380
      - 50,447
+   * - release-1.0a
+     - 9a571ff
+     - GDS and sign-off of ``mxe``; stopped at the late kit
+     - +21.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 22,381
+     - 50,446
+   * - release-1.0
+     - 17cb0dd
+     - GDS, ECO and both sign-off runs, from a fresh clone
+     - +21.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 22,381
+     - 50,446
 
 Records:
 
@@ -196,3 +216,6 @@ Records:
   blockages in the final DEF, and the trials on the way (route-scan1 to
   cts-scan7, cts-sram3).
 - ``signoff_mc6e.rst``: the full sign-off runs on route-mc6e and on its ECO.
+- ``release_1_0.rst``: release 1.0 built by ``make signoff`` from a fresh
+  clone, its times and verdicts, the ``--release`` runs, the first attempt
+  that stopped at the late kit, and its figures against the README.

@@ -173,8 +173,9 @@ The own checks ran on the routed first close as ``make signoff`` runs them
 (``make checks check-xprop-routed equiv-final SCAN_DEF=.../6_final.def``):
 
 - All 17 chains shift, and each traces from its scan input to its scan
-  output in the order of ``scan_order.txt``, through 3,055 buffers and 78
-  inverters.
+  output in the order of ``scan_order.txt``, through 3,054 buffers and 78
+  inverters (3,055 in the ECO's view, whose one added buffer is on a
+  chain).
 - Both resets, in functional and in scan mode, from X and from two random
   states, leave every ready and valid port as the interface states and
   every flop that the functional reset sets at the same value, on the RTL,
