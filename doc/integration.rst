@@ -276,9 +276,10 @@ grid that is sparser than that, or that misses these crossings, gives the
 block a larger drop than the figure below.
 
 The drop budget is 3% per rail (21 mV at 0.7 V). Drops in a hierarchy add,
-so the budget is shared. The block takes 1.5% from its feed points to its
-cells, and sign-off holds it to that share. The parent keeps the other
-1.5% (10.5 mV) for its grid from the bumps to the feed points.
+so the budget is split between the levels. The block takes 1.5% from its
+feed points to its cells, and sign-off holds it to that share. The parent
+keeps the other 1.5% (10.5 mV) for its grid from the bumps to the feed
+points.
 
 .. list-table::
    :header-rows: 1

@@ -375,7 +375,7 @@ pins are the M9 straps. The drop budget is 3% per rail (21 mV at TT). The
 macros take 4 mW for each ``fakeram_256x64`` and 7 mW for each
 ``fakeram_256x128``, 78 mW in all, and the logic adds about 25 mW, so the
 straps are sized for at least 150 mA per rail. Drops in a hierarchy add, so
-the 3% is shared with the SoC's grid. The block takes 1.5% from its feed
+the 3% is split with the SoC's grid. The block takes 1.5% from its feed
 points to its cells, and the SoC keeps 1.5% (10.5 mV) for its grid from the
 bumps to the feed points. Sign-off holds the block to its 1.5% as a goal. The
 feed points assume a parent grid of horizontal straps at a 40 um pitch
