@@ -12,7 +12,8 @@ proc mxe_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Keep-out routing blockages on M1 to M4
+# Keep-out routing blockages on M1 to M4, and the corridor's on its layer from the keep-out
+# to the north edge, which the monitor's signals take
 proc mxe_keepout_obstructions {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -21,6 +22,12 @@ proc mxe_keepout_obstructions {} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
       [mxe_dbu $x1] [mxe_dbu $y1] [mxe_dbu $x2] [mxe_dbu $y2]
   }
+  if {![info exists ::mxe_corridor]} {
+    error "flow: the floorplan data has no corridor"
+  }
+  lassign $::mxe_corridor layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [mxe_dbu $x1] [mxe_dbu $y1] [mxe_dbu $x2] [mxe_dbu $y2]
 }
 
 proc mxe_write_def {name} {

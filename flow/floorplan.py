@@ -25,6 +25,14 @@ COEF_STACK_MIN_HEIGHT = 172.0
 # Keep-out for the process and thermal monitor
 KEEPOUT_SIZE = 15.0
 
+# Corridor from the keep-out to the north edge on M5, for the monitor's signals. It lies
+# between two pairs of the grid's M5 straps (flow/pdn.tcl: VSS centred at the core's west
+# edge + 0.3 + k * 5.4 um, VDD 0.192 um east of it, 0.12 um wide), in the first gap east of
+# the keep-out's west edge, and keeps a clearance from both pairs.
+CORRIDOR_LAYER = "M5"
+STRAP_OFFSET, STRAP_PITCH, STRAP_WIDTH, STRAP_PAIR_STEP = 0.3, 5.4, 0.12, 0.192
+CORRIDOR_CLEARANCE = 0.288
+
 # Pin tracks (asap7 make_tracks)
 M4_Y_OFFSET, M4_PITCH = 0.012, 0.048
 M5_X_OFFSET, M5_PITCH = 0.012, 0.048
@@ -200,6 +208,21 @@ def keepout(die):
     return (x1, y1, round(x1 + KEEPOUT_SIZE, 4), round(y1 + KEEPOUT_SIZE, 4))
 
 
+def corridor(die, core, region):
+    # First gap between two strap pairs that starts inside the keep-out
+    k = math.ceil((region[0] - core[0] - STRAP_OFFSET + STRAP_WIDTH / 2) / STRAP_PITCH - 1e-6)
+    gap_low = core[0] + STRAP_OFFSET + k * STRAP_PITCH + STRAP_PAIR_STEP + STRAP_WIDTH / 2
+    gap_high = core[0] + STRAP_OFFSET + (k + 1) * STRAP_PITCH - STRAP_WIDTH / 2
+
+    # Edges midway between M5 tracks, so that every track inside carries a full wire
+    x1 = snap(gap_low + CORRIDOR_CLEARANCE, M5_PITCH, M5_X_OFFSET + M5_PITCH / 2, "up")
+    x2 = snap(gap_high - CORRIDOR_CLEARANCE, M5_PITCH, M5_X_OFFSET + M5_PITCH / 2, "down")
+    if x1 < region[0] or x2 > region[2]:
+        sys.exit(f"floorplan: corridor {x1} to {x2} leaves the keep-out's width")
+    tracks = round((x2 - x1) / M5_PITCH)
+    return (CORRIDOR_LAYER, x1, region[1], x2, die[3]), tracks
+
+
 def bus_order(ports, prefix):
     # Controls first, then data in ascending bit order
     picked = [p for p in ports if p[0].startswith(prefix)]
@@ -318,6 +341,8 @@ def main():
     hold_area = 2 * inputs * HOLD_BUFFERS_PER_INPUT * buffer_w * buffer_h
     print(f"floorplan: pin channel {PIN_CHANNEL} um, hold buffers fill {100 * hold_area / row_area:.0f}% of its rows")
     print(f"floorplan: keep-out {region[0]:.3f} {region[1]:.3f} {region[2]:.3f} {region[3]:.3f}")
+    lane, tracks = corridor(die, core, region)
+    print(f"floorplan: corridor {lane[0]} {lane[1]:.3f} {lane[2]:.3f} {lane[3]:.3f} {lane[4]:.3f}, {tracks} tracks")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as out:
@@ -327,6 +352,7 @@ def main():
         out.write(f"set ::mxe_utilization {UTILIZATION}\n")
         out.write(f"set ::mxe_coef_stacked {int(stacked)}\n")
         out.write(f"set ::mxe_keepout {tcl_list(region)}\n")
+        out.write(f"set ::mxe_corridor {tcl_list(lane)}\n")
         out.write(f"set ::mxe_macro_halo {MACRO_HALO}\n")
         out.write("array unset ::mxe_slot\n")
         for key, (x, y, orient) in sorted(slots.items()):

@@ -46,4 +46,4 @@ foreach row [$block getRows] {
   }
   incr cut
 }
-puts "keepout: $x1 $y1 $x2 $y2, $cut rows cut"
+puts "keepout: $x1 $y1 $x2 $y2, $cut rows cut; corridor $::mxe_corridor"
