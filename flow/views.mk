@@ -91,18 +91,21 @@ $(VIEW_OUT)/scan_order.txt: $(VIEW_SCAN_RESULTS)/scan_order.txt $(VIEW_SCAN_RESU
 	@tail -1 $@.log
 	cp $< $@
 
-# The view must reject a wire across the keep-out, and a keep-out without its routing blockages
-KEEPOUT_CASES := keepout_bad:"M3 wire in the keep-out" keepout_unblocked:"no M4 routing blockage over the keep-out"
+# The view must reject each of these cases for its own fault and for no other
+KEEPOUT_CASES := keepout_bad:"M3 wire in the keep-out" keepout_unblocked:"routing blockage over the keep-out" \
+	corridor_bad:"M5 wire in the corridor" corridor_unblocked:"no corridor blockage"
 
 .PHONY: views-case
 views-case:
 	@mkdir -p $(BUILD)/views
-	@for entry in $(KEEPOUT_CASES); do \
-	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	@count=0; for entry in $(KEEPOUT_CASES); do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; count=$$((count + 1)); \
 	  echo "views-case: writing the view of tests/cases/$$case/mxe.def, which must fail"; \
 	  status=0; $(PYTHON) scripts/pin_view.py tests/cases/$$case/mxe.def $(BUILD)/views/$$case.csv \
 	    > $(BUILD)/views/$$case.log 2>&1 || status=$$?; cat $(BUILD)/views/$$case.log; \
 	  if [ $$status -ne 1 ]; then echo "views-case: FAIL, exit status $$status, not 1"; exit 1; fi; \
 	  grep -q "FAIL, .*$$fault" $(BUILD)/views/$$case.log || { echo "views-case: FAIL, '$$fault' was not reported"; exit 1; }; \
+	  if grep "FAIL, " $(BUILD)/views/$$case.log | grep -qv -- "$$fault"; then \
+	    echo "views-case: FAIL, $$case reported a fault besides '$$fault'"; exit 1; fi; \
 	done; \
-	echo "views-case: PASS, both keep-out faults were rejected"
+	echo "views-case: PASS, each of the $$count keep-out and corridor cases was rejected for its own fault alone"

@@ -156,11 +156,11 @@ def main():
         differ = len(set(start["rows"]) ^ set(eco["rows"]))
         print(f"check_eco_changes: core: FAIL, {differ} rows differ, spanning {box}, was {core_box(start['rows'])}")
 
-    # Keep-out blockage
+    # Keep-out and corridor blockages
     ok = bool(start["blockages"]) and start["blockages"] == eco["blockages"]
     results.append(ok)
     shown = "; ".join(eco["blockages"]) or "none"
-    print(f"check_eco_changes: keep-out: {'PASS' if ok else 'FAIL'}, blockages {shown}"
+    print(f"check_eco_changes: keep-out and corridor: {'PASS' if ok else 'FAIL'}, blockages {shown}"
           + ("" if ok else f", were {'; '.join(start['blockages']) or 'none'}"))
 
     failed = results.count(False)

@@ -216,7 +216,8 @@ check-eco-changes-case:
 	done
 	$(call expect_failure,$@,$(PYTHON) scripts/check_eco_changes.py $(ECO_CASE)/start.def $(ECO_CASE)/eco.def,$(ECO_CASE_DIR)/check.log,$(ECO_CASE)/expected_failures.txt)
 
-# Keep-out blockages in place and no M1 to M4 wire across the keep-out, in the latest layout
+# Keep-out and corridor blockages in place, no M1 to M4 shape in the keep-out, no shape of the
+# corridor's layer in the corridor, and M5 supply straps over the keep-out, in the latest layout
 # and in the ECO's
 check-keepout:
 	@test -n "$(LATEST_DEF)" || { echo "$@: FAIL, no placed or routed DEF in $(CHECK_LAYOUT); run the layout first"; exit 1; }
