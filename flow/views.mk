@@ -20,7 +20,7 @@ VIEW_SCAN_RESULTS ?= $(VIEW_RESULTS)
 VIEW_FILES := $(addprefix $(VIEW_OUT)/,mxe.odb mxe.gds mxe.def mxe.v mxe.spef mxe.lef mxe_func.sdc mxe_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),mxe_$(corner).lib) mxe_pins.csv scan_chains.txt scan_order.txt)
 
-.PHONY: views views-eco
+.PHONY: views views-eco clock-tree
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEW_OUT)"
 
@@ -109,3 +109,37 @@ views-case:
 	    echo "views-case: FAIL, $$case reported a fault besides '$$fault'"; exit 1; fi; \
 	done; \
 	echo "views-case: PASS, each of the $$count keep-out and corridor cases was rejected for its own fault alone"
+
+# Clock tree figures of a routed layout, one corner a session
+CLOCK_RESULTS ?= $(FLOW_RESULTS)
+CLOCK_OUT ?= $(BUILD)/checks/clock_tree
+CLOCK_NAMES ?= clk ring_clk
+CLOCK_CORNERS := SS FF
+
+# $(1) corner
+define run_clock_tree
+	@echo "clock-tree: measuring $(1) in $(CLOCK_RESULTS)"
+	@MXE_CLOCK_CORNER=$(1) MXE_CLOCK_OUT=$(abspath $(CLOCK_OUT)) MXE_CLOCK_NAMES="$(CLOCK_NAMES)" \
+	MXE_CLOCK_DB=$(CLOCK_RESULTS)/6_final.odb MXE_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
+	MXE_CLOCK_SDC=$(abspath constraints/mxe_func.sdc) MXE_CLOCK_LIBS="$(call view_libs,$(1))" \
+	$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_tree.tcl \
+	  > $(CLOCK_OUT)/clock_tree_$(1).log 2>&1 || { tail -5 $(CLOCK_OUT)/clock_tree_$(1).log; exit 1; }
+	@grep "wrote" $(CLOCK_OUT)/clock_tree_$(1).log
+
+endef
+
+# The database and parasitics are only read, so a missing one stops the target instead of rebuilding the layout
+clock-tree: | $(CLOCK_RESULTS)/6_final.odb $(CLOCK_RESULTS)/6_final.spef
+	@mkdir -p $(CLOCK_OUT)
+	$(foreach corner,$(CLOCK_CORNERS),$(call run_clock_tree,$(corner)))
+	@printf "%-9s %-6s %9s %9s %7s %7s %7s %9s %7s %7s\n" clock corner registers earliest mean latest skew late_skew gated widest
+	@for corner in $(CLOCK_CORNERS); do for clock in $(CLOCK_NAMES); do \
+	  awk -v clock=$$clock -v corner=$$corner ' \
+	    $$2 == clock && $$3 == corner && $$4 == "registers" { registers = $$5; earliest = $$7; mean = $$9; latest = $$11; skew = $$13; late = $$15 } \
+	    $$2 == clock && $$3 == corner && $$4 == "gated" && $$5 == "registers" { gated = $$14 } \
+	    $$2 == clock && $$3 == corner && $$4 == "widest_gate" { widest = $$13 } \
+	    END { if (registers == "") { print "clock-tree: FAIL, no figures of " clock " at " corner; exit 1 } \
+	      printf "%-9s %-6s %9s %9s %7s %7s %7s %9s %7s %7s\n", clock, corner, registers, earliest, mean, latest, skew, late, \
+	        (gated == "" ? "-" : gated), (widest == "" ? "-" : widest) }' $(CLOCK_OUT)/clock_tree_$$corner.rpt || exit 1; \
+	done; done
+	@echo "clock-tree: times in ps; gated is the spread over all gated flops, widest the largest inside one gate's group"
