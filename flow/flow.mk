@@ -47,7 +47,7 @@ ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl global_rou
 FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan place cts route final gds layout picture picture-routed \
+.PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor \
 	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
 	kit-late eco signoff-eco
 
@@ -63,7 +63,7 @@ final: $(FLOW_RESULTS)/6_final.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-layout: gds picture-routed
+layout: gds picture-routed picture-corridor
 
 $(FLOORPLAN_DATA): $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.py
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) --lef-dir $(PLATFORM_LEF) --output $@
@@ -108,6 +108,16 @@ $(PICTURE): $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
 
 $(ROUTED_PICTURE): $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	MXE_LEFS="$(PICTURE_LEFS)" MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
+
+# The corridor on its own layer, from the keep-out to the north edge
+CORRIDOR_PICTURE := $(FLOW_WORK)/mxe_corridor.png
+
+picture-corridor: $(CORRIDOR_PICTURE)
+
+$(CORRIDOR_PICTURE): $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	MXE_LEFS="$(PICTURE_LEFS)" MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	MXE_PICTURE_AREA="60 75 115 179.28" MXE_PICTURE_LAYERS=M5 MXE_PICTURE_WIDTH=600 \
 	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
 
 # Floorplan and scan targets on the placed design
