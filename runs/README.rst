@@ -191,6 +191,26 @@ decided something are beside this file.
      - 0
      - 22,381
      - 50,446
+   * - route-mc6f
+     - d8cdc69
+     - GDS, with the monitor corridor
+     - +13.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 22,394
+     - 50,642
+   * - eco-mc6f
+     - d8cdc69
+     - ECO on route-mc6f, GDS
+     - +8.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 22,392
+     - 50,642
 
 Records:
 
@@ -219,3 +239,7 @@ Records:
 - ``release_1_0.rst``: release 1.0 built by ``make signoff`` from a fresh
   clone, its times and verdicts, the ``--release`` runs, the first attempt
   that stopped at the late kit, and its figures against the README.
+- ``route_mc6f.rst``: the monitor corridor, its choice, the global and
+  detailed routes against route-mc6e, the sign-off runs signoff-mc6f and
+  eco-mc6f with their worst paths, the clock tree figures and the SRAM clock
+  window that the corridor run missed by 1.3 ps.

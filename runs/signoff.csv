@@ -2,32 +2,32 @@ name,figure,value
 mxe,bench_bypass_issue_cycles,1
 mxe,bench_reference_latency_cycles,4
 mxe,bench_row_ops_per_cycle,1
-mxe,cell_area_um2,8134.43
+mxe,cell_area_um2,8147.65
 mxe,core_area_um2,46294.4
 mxe,die_area_um2,48212
 mxe,excepted_endpoints,522
 mxe,exceptions,10
-mxe,hold_slack_ns,0.012202
+mxe,hold_slack_ns,0.01041
 mxe,max_delays_ns,1
 mxe,period_ns,1
-mxe,power_mw,142.039
-mxe,setup_slack_ns,0.033373
+mxe,power_mw,142.155
+mxe,setup_slack_ns,0.021136
 mxe,synth_cells,40094
 mxe,timed_endpoints,42628
-mxe,wire_length_um,693213
+mxe,wire_length_um,691341
 mxe_eco,bench_bypass_issue_cycles,1
 mxe_eco,bench_reference_latency_cycles,4
 mxe_eco,bench_row_ops_per_cycle,1
-mxe_eco,cell_area_um2,8133.48
+mxe_eco,cell_area_um2,8145.67
 mxe_eco,core_area_um2,46294.4
 mxe_eco,die_area_um2,48212
 mxe_eco,excepted_endpoints,522
 mxe_eco,exceptions,10
-mxe_eco,hold_slack_ns,0.012101
+mxe_eco,hold_slack_ns,0.010787
 mxe_eco,max_delays_ns,1
 mxe_eco,period_ns,1
-mxe_eco,power_mw,142.308
-mxe_eco,setup_slack_ns,0.02326
+mxe_eco,power_mw,142.426
+mxe_eco,setup_slack_ns,0.017443
 mxe_eco,synth_cells,40094
 mxe_eco,timed_endpoints,42628
-mxe_eco,wire_length_um,693254
+mxe_eco,wire_length_um,691353
