@@ -46,20 +46,22 @@ sign-off. The views of each are written by one make target:
    * - ``mxe.gds``
      - layout, merged with the cells' layouts; each SRAM is an empty cell
    * - ``mxe.def``
-     - routed DEF, with the keep-out's blockages
+     - routed DEF, with the keep-out's and the corridor's blockages
    * - ``mxe.v``
      - routed netlist with scan and clock trees, without taps, fill and
        decaps
    * - ``mxe.spef``
      - parasitics of the routed wires, as the layout flow extracted them
    * - ``mxe.lef``
-     - abstract, with the keep-out opened (see Keep-out)
+     - abstract, with the keep-out and the corridor opened (see Keep-out and
+       corridor)
    * - ``mxe_SS.lib``, ``mxe_TT.lib``, ``mxe_FF.lib``
      - timing models, one corner each (see Timing views)
    * - ``mxe_func.sdc``, ``mxe_shift.sdc``
      - the block's constraints of each mode, as the timer read them
    * - ``mxe_pins.csv``
-     - pin order, die, SRAM places and keep-out
+     - pin order, die, SRAM places, keep-out, corridor and the monitor's
+       supply shapes
    * - ``scan_chains.txt``, ``scan_order.txt``
      - scan chain list and order (see Scan)
 
@@ -103,29 +105,66 @@ south. The port budgets below assume these neighbours. Each bus is ordered
 so that its wires need not cross between the block and a neighbour that
 keeps the same order.
 
-Keep-out
---------
+Keep-out and corridor
+---------------------
 
 The keep-out is the square from (82.134, 82.08) to (97.134, 97.08) um, a
 third of the die width in from the west edge and at mid height. It is for
 the SoC's process and thermal monitor, which you place inside it. The block
 has no cells there and no wire on M1 to M4. Its DEF and database carry a
 placement blockage and routing blockages on M1 to M4 over the square, and
-its followpin rails stop at the square's edges. Wires of M5 to M7 and the
-supply straps of M5 to M9 do cross it.
+its followpin rails stop at the square's edges.
+
+The monitor's signals reach it through a corridor on M5 from the square to
+the north edge. The corridor is the rectangle from (84.036, 82.08) to
+(88.5, 179.28) um. It covers the west part of the square and runs north
+over the back of window 0's bank 3 to the die edge, where no block pin is.
+The block has no M5 wire or via inside it, and its DEF and database carry an
+M5 routing blockage over it. The corridor holds 93 M5 tracks at the kit's
+0.048 um pitch. The block is laid out for a monitor with at most 16 signal
+wires, which leaves room for wide spacing or shields. Check your monitor
+against this before you place it.
+
+To connect the monitor, route its signals in the SoC to the block's north
+edge between x = 84.036 and 88.5 um, on M5 down the corridor into the
+square, and through V4 to M4 inside the square. M1 to M4 are free over the
+whole square, so the monitor's own pins can be anywhere in it. Outside the
+corridor and the square the block obstructs every layer.
+
+The monitor takes its supply from the block's M5 straps that cross the
+square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - strap centres (x, um)
+     - width
+     - span (y, um)
+   * - VSS
+     - M5
+     - 83.46, 88.86, 94.26
+     - 0.12 um
+     - 82.08 to 97.08 within the square
+   * - VDD
+     - M5
+     - 83.652, 89.052, 94.452
+     - 0.12 um
+     - 82.08 to 97.08 within the square
+
+Drop V4 vias from the monitor's M4 supply wires onto them. The straps are
+part of the block's grid, which sign-off checks for drop without the
+monitor, so the monitor must draw less than 1 mW. Wires of M6 and M7 and
+the straps of M6 to M9 cross the square above the corridor's layer.
 
 The abstract that the layout tool writes covers the whole block on every
-layer. ``mxe.lef``
-opens the keep-out in the obstructions of M1 to M4 and of the Vt implant
-layers, so that the monitor and its own wiring on those layers are legal
-against the block. Over the rest of the block, M1 to M9 are obstructed.
-Route the parent's signals around the block, and its supply on the Pad
-layer above M9.
-
-The block provides no path to the monitor. Its connections must reach the
-square through the block's area, on M1 to M4 only inside the square and on
-M5 to M9 over it, and the block reserves no channel or feedthrough for
-them. This is open (see the README).
+layer. ``mxe.lef`` opens the keep-out in the obstructions of M1 to M4 and of
+the Vt implant layers, opens the corridor on M5, and gives the six straps
+inside the square as M5 shapes of the ``VDD`` and ``VSS`` pins, with the M5
+obstruction cut around them. ``mxe_pins.csv`` lists the keep-out, the
+corridor with its track count and the supply shapes. Route the parent's
+other signals around the block, and its supply on the Pad layer above M9.
 
 Clocks
 ------
@@ -140,17 +179,20 @@ Clocks
    * - ``clk``
      - 1.0 GHz, 100 MHz in shift
      - everything but the ring node
-     - 310, 224, 175 ps
+     - 308, 225, 178 ps
    * - ``ring_clk``
      - 100 MHz
      - ring node and ring registers
-     - 67, 49, 39 ps
+     - 67, 50, 39 ps
 
 The arrivals are sign-off's figures for the first close (run
-signoff-mc6e). The clocks are asynchronous to each other. They meet only at
-the block's own synchronizers and handshakes, so you need no relation
-between them. The SRAMs are clocked on the register tree, 3 to 37 ps ahead
-of the flops that drive them.
+signoff-mc6f). In the ECO layout with the late kit, ``clk`` arrives at 317,
+231 and 182 ps. The clocks are asynchronous to each other. They meet only
+at the block's own synchronizers and handshakes, so you need no relation
+between them. The SRAMs are clocked on the register tree, up to 40 ps ahead
+of the flops that drive them. One coefficient buffer trails one of its
+drivers by 1.3 ps at FF, which sign-off's hold check covers. The trees'
+spread is given in the specification (Clock structure).
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. Balance the parent's clock to the registers that talk
@@ -289,10 +331,10 @@ points.
      - run
    * - static drop, worst rail
      - 1.37% (9.6 mV) against the block's 1.5%
-     - signoff-mc6e, first close and ECO alike
+     - signoff-mc6f, first close and ECO alike
    * - workload power at TT
-     - 142.0 mW, 129.3 mW of it in the SRAMs (estimate)
-     - signoff-mc6e
+     - 142.2 mW, 129.3 mW of it in the SRAMs (estimate)
+     - signoff-mc6f
 
 The SRAM power is the typical model's power with the 4 mW for each
 ``fakeram_256x64`` and 7 mW for each ``fakeram_256x128`` that the
@@ -386,16 +428,18 @@ installed kit into ``build/kit_late``, and ``make eco`` takes the first
 close's routed database through it. The ECO layout is in ``build/eco``, and
 its views in ``build/views/eco``.
 
-The ECO swapped the 39 banned instances of the first close (banned buffers
-to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT), added one
-buffer, and rerouted the changed nets. It changed 40 of 57,360 instances
-(0.07%), and left the SRAMs, pins, outline, keep-out, clock tree and scan
-chains as they were. Both layouts pass sign-off (runs signoff-mc6e and
-eco-mc6e). With the late kit the worst setup slack at SS is +23.3 ps and the
-worst hold slack at FF +12.1 ps, against +33.4 ps and +12.2 ps for the first
-close with the installed kit.
+The ECO swapped the 57 banned instances of the first close (banned buffers
+to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT), resized
+one hold buffer from ``BUFx2`` to ``BUFx4``, and rerouted the changed nets.
+It changed 58 of 57,556 instances (0.10%), and left the SRAMs, pins,
+outline, keep-out, corridor, clock tree and scan chains as they were. Both
+layouts pass sign-off (runs signoff-mc6f and eco-mc6f). With the late kit
+the worst setup slack at SS is +17.4 ps and the worst hold slack at FF +10.8
+ps, against +21.1 ps and +10.4 ps for the first close with the installed
+kit.
 
-The pins, the abstract and the scan views are the same for both layouts,
+The pins, the abstract, the corridor and the scan views are the same for
+both layouts,
 so you can change from one to the other without changes in the parent's
 floorplan or test program. Only the timing models, the netlist, the
 parasitics and the GDS differ.

@@ -324,9 +324,9 @@ counted) and 14,045 um2 of macros give a die of 268.92 um by 179.28 um
 (3:2) and a core of 264.60 um by 174.96 um at 46% utilization at the
 floorplan.
 
-After the clock trees, the scan reorder and hold repair, run route-mc6e has
-44,409 standard cells placed and 50,428 routed (taps, fill and decaps
-aside), 3,780 of them hold buffers. The planned size of about 50,000 cells
+After the clock trees, the scan reorder and hold repair, run route-mc6f has
+44,408 standard cells placed and 50,624 routed (taps, fill and decaps
+aside), 3,922 of them hold buffers. The planned size of about 50,000 cells
 at ``MATRIX_COUNT`` = 6 holds.
 
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
@@ -364,6 +364,33 @@ between the load unit and the lane slices, on a path that is registered at
 ALN and has a whole cycle for its wire. The register file, crossbar and
 lanes, which share the one-cycle bypass loop, are all east of it.
 
+A corridor on M5 joins the keep-out to the north edge, so that the SoC can
+route the monitor's signals into the square. It runs from (84.036, 82.08) to
+(88.5, 179.28) um: across the west half of the square, through the north
+edge of the middle band and over the back of window 0's bank 3 to the die
+edge. The block has no M5 wire or via in it (a routing blockage in every
+database from the floorplan on) and routes its own M5 wires around it. The
+corridor lies between two pairs of M5 supply straps, with 0.3 um clear of
+each, so the grid is the same as without it. It holds 93 M5 tracks at the
+0.048 um pitch. The block assumes that the monitor needs at most 16 signal
+wires, so the corridor has room for them at twice the minimum pitch.
+
+The north edge was chosen because it has no pins and the corridor crosses
+mostly the back of an SRAM, where M5 was unused. In route-mc6e, before the
+corridor existed, block wires took 404 um of M5 in the corridor's band to
+the north, 540 um in the same band to the south edge (whose west half also
+crosses the logic), and 452 um of M6 in the best band between M6 straps to
+the west edge, where the port registers and aligner send their buses east.
+East of the keep-out are the register file, crossbar and lanes of the
+one-cycle bypass loop, which must not lose tracks.
+
+The monitor takes its supply from the block's grid. The three M5 strap
+pairs that cross the square (VSS centred at x = 83.46, 88.86 and 94.26 um,
+VDD 0.192 um east of each, 0.12 um wide, over the full height of the
+square) are supply pins of the abstract inside the square, and the monitor
+reaches them with its own V4 vias from M4. The block's drop figure does not
+include the monitor, which is assumed to draw less than 1 mW.
+
 Pins follow the interfaces: operation and fill on the west edge in the
 middle band, coefficients and costs on the east edge, and ring, clocks,
 resets and test on the south edge, each bus in bit order.
@@ -400,6 +427,66 @@ corner gets a ``BUFx2`` ahead of its clock buffer, in the Vt that lands it
 nearest the middle of its window, or its LVT clock buffer is swapped to the
 RVT twin where no delay cell fits. Hold on its inputs is then repaired again
 on the extracted wires.
+
+The trees as built in run route-mc6f are measured by ``make clock-tree`` on
+the routed database and the flow's extracted wires, one corner a session.
+An arrival is the insertion delay from the clock port to a flop's clock
+pin, early and late as timed with the 5% derates. Skew is the latest late
+arrival less the earliest early one, and the late skew leaves out the
+derates' early to late gap. A gated leaf is the group of flops under one
+clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - flops
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+     - late skew (ps)
+     - spread inside one gated leaf (ps)
+   * - ``clk``, SS
+     - 9,573
+     - 263.0
+     - 309.9
+     - 378.3
+     - 115.3
+     - 74.4
+     - 72.6
+   * - ``clk``, FF
+     - 9,573
+     - 149.0
+     - 177.8
+     - 209.5
+     - 60.5
+     - 37.8
+     - 44.4
+   * - ``ring_clk``, SS
+     - 47
+     - 61.7
+     - 67.1
+     - 72.8
+     - 11.1
+     - 0.9
+     - no gates
+   * - ``ring_clk``, FF
+     - 47
+     - 36.3
+     - 39.3
+     - 42.6
+     - 6.3
+     - 0.8
+     - no gates
+
+Of the ``clk`` flops, 7,744 sit under the 428 clock gates and 1,829 are
+ungated. The spread over all gated flops equals the skew, and the ungated
+flops spread over 69.8 ps at SS and 48.5 ps at FF. The clock gates' own
+clock pins arrive at 197.6 ps on average at SS (117.5 ps at FF), and the
+SRAM clock pins at 287.6 ps (165.1 ps). In the ECO layout, timed with the
+late kit, the ``clk`` mean is 318.8 ps at SS and 182.5 ps at FF, with a skew
+of 120.6 ps and 62.8 ps.
 
 Hold margins
 ------------
