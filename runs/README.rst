@@ -211,6 +211,16 @@ decided something are beside this file.
      - 0
      - 22,392
      - 50,642
+   * - release-1.1
+     - d7cf961
+     - GDS, ECO and both sign-off runs, from a fresh clone
+     - +13.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 22,394
+     - 50,642
 
 Records:
 
@@ -243,3 +253,6 @@ Records:
   detailed routes against route-mc6e, the sign-off runs signoff-mc6f and
   eco-mc6f with their worst paths, the clock tree figures and the SRAM clock
   window that the corridor run missed by 1.3 ps.
+- ``release_1_1.rst``: release 1.1 built by ``make signoff`` from a fresh
+  clone, its times and verdicts, the ``--release`` runs, and its figures
+  against the README.
