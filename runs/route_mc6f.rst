@@ -88,9 +88,12 @@ congestion report of the first global route, by layer (tracks of overflow):
                 flow: global route, worst slack max 13.7, tns max 0.0, worst slack min 12.4
 
 The corridor took 1.0% of the M5 capacity. Setup on the global routes was
-+13.7 ps against +17.9 ps in route-mc6e and hold the same +12.4 ps, so the
-run went on to detailed routing. The worst paths run from lane 0 into
-accumulator element 0 at the east edge, 140 um from the corridor.
++13.7 ps against +17.9 ps in route-mc6e and hold the same +12.4 ps. The
+layout ran from the clock trees to the GDS in one command, so detailed
+routing was not held back for this reading; the figures were read before
+any sign-off run, and they were near route-mc6e's. The worst paths run from
+lane 0 into accumulator element 0 at the east edge, 140 um from the
+corridor.
 
 Routing and sign-off
 --------------------
