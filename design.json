@@ -17,6 +17,7 @@
     "rtl/mxe_load.sv",
     "rtl/mxe_fill.sv",
     "rtl/mxe_coef.sv",
+    "rtl/mxe_revision.sv",
     "rtl/mxe_ring.sv",
     "rtl/mxe_cdc_config.sv",
     "rtl/mxe_cdc_status.sv",

@@ -16,7 +16,11 @@ module mxe_ring (
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_CONFIG = 7'h01;
   localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+  localparam logic [6:0] ADDRESS_REVISION = 7'h03;
   localparam logic [7:0] BLOCK_ID = 8'h4D;
+
+  // Revision: base layers 1, metal 0, from tie cells that a metal change can swap
+  localparam logic [7:0] REVISION = 8'h10;
 
   // Frame position within a valid run
   logic       armed;
@@ -31,13 +35,21 @@ module mxe_ring (
   assign active = armed && ring_in_valid;
 
   // Register read value
+  logic [7:0] revision;
   logic [7:0] read_value;
+
+  mxe_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(revision)
+  );
 
   always_comb begin
     case (command_address)
       ADDRESS_ID:     read_value = BLOCK_ID;
       ADDRESS_CONFIG: read_value = {4'd0, cost_shift};
       ADDRESS_STATUS: read_value = {4'd0, configured, status_sticky};
+      ADDRESS_REVISION: read_value = revision;
       default:        read_value = 8'd0;
     endcase
   end

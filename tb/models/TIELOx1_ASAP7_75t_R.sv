@@ -1,0 +1,9 @@
+// Simulation model of the TIELOx1_ASAP7_75t_R tie-low cell
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
