@@ -55,6 +55,20 @@ if {![llength $gates]} {
 set_dont_touch $gates
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the instantiated tie cells of the revision register, the unconnected one of each pair too
+set ties [list]
+foreach cell [get_cells -hierarchical *] {
+  if {[string match TIE* [get_property $cell ref_name]]} {
+    lappend ties $cell
+  }
+}
+if {[llength $ties] != 16} {
+  puts stderr "synth.tcl: [llength $ties] instantiated tie cells found, 16 expected (8 revision bits)"
+  exit 1
+}
+set_dont_touch $ties
+puts "synth: [llength $ties] tie cells kept"
+
 # Build the netlist
 file delete -force $stages
 synthesize -stages $stages
