@@ -1,8 +1,4 @@
-// Revision register value, one pair of tie cells for each bit
-//
-// Each bit has a tie-high and a tie-low cell side by side, and its net is joined to the
-// one that gives the bit's value. A metal-only change sets a bit by moving that one
-// connection to the other cell of its pair, so both cells of every pair are kept.
+// Revision register value
 
 module mxe_revision #(
   parameter logic [7:0] VALUE = 8'h10
@@ -10,6 +6,8 @@ module mxe_revision #(
   output logic [7:0] value
 );
 
+  // Join each bit to the cell of its pair that gives its value. A metal-only change sets
+  // the bit by moving that one connection, so both cells of every pair must be kept.
   for (genvar i = 0; i < 8; i++) begin : g_bit
     logic high;
     logic low;
