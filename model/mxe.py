@@ -19,6 +19,8 @@ BUFFER_ROWS = 256
 ID_VALUE = 0x4D
 CONFIG_ADDRESS = 0x01
 STATUS_ADDRESS = 0x02
+REVISION_ADDRESS = 0x03
+REVISION_VALUE = 0x10
 
 
 class Unknown(Exception):
@@ -214,6 +216,8 @@ class Engine:
             return self.config
         if address == STATUS_ADDRESS:
             return self.status()
+        if address == REVISION_ADDRESS:
+            return REVISION_VALUE
         return 0
 
     def ring_write(self, address, value):
@@ -548,6 +552,24 @@ def self_test():
     assert out[2:5] == [(1, 255), (1, 0x81), (1, 0xA7)] and e.config == 7
     assert out[6:10] == [(1, 255), (1, 0x01), (1, 7), (1, 0x55)]
     assert out[11:14] == [(1, 255), (1, 0x02), (1, 0x08)]
+
+    # Revision reads, and writes that change nothing
+    out = [ring.cycle(v, b) for v, b in [(0, 0), (1, 0), (1, 0x03), (1, 0x5A), (0, 0),
+                                           (1, 0), (1, 0x83), (1, 0xEF), (0, 0),
+                                           (1, 0), (1, 0x03), (1, 0x00), (0, 0)]]
+    assert out[1:4] == [(1, 255), (1, 0x03), (1, 0x10)]
+    assert out[5:8] == [(1, 255), (1, 0x83), (1, 0xEF)]
+    assert out[9:12] == [(1, 255), (1, 0x03), (1, 0x10)]
+    assert e.config == 7 and e.status() == 0x08 and e.ring_register(0) == ID_VALUE
+    assert e.ring_register(0x04) == 0 and e.ring_register(0x7F) == 0
+
+    # Revision read in the first frame after a ring reset, behind its one idle cycle
+    e.reset_ring()
+    ring.reset()
+    out = [ring.cycle(v, b) for v, b in [(1, 0), (1, 0x03), (1, 0), (0, 0),
+                                           (1, 0), (1, 0x03), (1, 0x77), (0, 0)]]
+    assert out[:3] == [(0, 0)] * 3
+    assert out[4:7] == [(1, 255), (1, 0x03), (1, 0x10)] and e.config == 0
     print("model self-test passed")
 
 

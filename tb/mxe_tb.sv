@@ -55,6 +55,15 @@ module mxe_tb;
   localparam int CUT = 1;
   localparam int FOLLOW = 2;
 
+  // Ring registers
+  localparam logic [7:0] WRITE = 8'h80;
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] CONFIG_ADDRESS = 8'h01;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h02;
+  localparam logic [7:0] REVISION_ADDRESS = 8'h03;
+  localparam logic [7:0] ID_VALUE = 8'h4D;
+  localparam logic [7:0] REVISION_VALUE = 8'h10;
+
   // Mode selectors
   localparam int OP_RATE = 0;
   localparam int COEF_READY = 1;
@@ -97,6 +106,8 @@ module mxe_tb;
   // - The ring node acts on bytes at F1 and F2 and from R4 on, the latter once it has seen an
   //   idle cycle. The bench starts a frame no sooner than five ring_clk edges after the
   //   release.
+  //   A REVISION read at the end of the ring test is the one exception. It has its idle
+  //   cycle at R4 and its first byte at R5, the earliest frame that the node can take.
   // - configured becomes 1 after both resets, whichever of them is released first.
   // - In scan mode the domain follows its reset input directly, so the handshake outputs drop as
   //   the input falls, and the domain is in reset at exactly the edges where the input is low.
@@ -1273,7 +1284,8 @@ module mxe_tb;
         2: command = {1'b1, 7'($urandom_range(2) == 1 ? 0 : $urandom_range(127, 2))};
         default: command = 8'h82;
       endcase
-      expected = command == 8'h00 ? 8'h4d : 8'h00;
+      if (pick == 1 && $urandom_range(3) == 0) command = REVISION_ADDRESS;
+      expected = command == 8'h00 ? 8'h4d : command == REVISION_ADDRESS ? REVISION_VALUE : 8'h00;
     end
     send_frame(hop, command, 8'($urandom), $urandom_range(4) == 0 ? $urandom_range(3, 1) : 0,
                1'b1, expected, 1'b0, 0, 0, 0);
@@ -1323,6 +1335,124 @@ module mxe_tb;
         ring_next();
       end
     end
+  endtask
+
+  // Send a frame for this node through the ring driver and wait until it has passed. The driver
+  // also sends the frames that follow the entry at ring_request_index, so point it at the END
+  // entry, which has none.
+  task automatic request_frame(input logic [7:0] command, input logic [7:0] data, input logic [7:0] expected);
+    ring_request_index = op_index;
+    wait_ring_request(REQUEST_FRAME, 24'(1 << CHECK_READ), '0, {24'h0, expected, 8'h0, data, command, 8'h0});
+    while (ring_request != REQUEST_NONE) next_cycle();
+  endtask
+
+  // Find the value of the last STATUS read in the program, or -1
+  function automatic int last_status_read();
+    logic [127:0] entry;
+    for (int i = op_index; i > 0; i--) begin
+      entry = op_program[i];
+      if (entry[127:120] == 8'(RING) && entry[96 + CHECK_READ] && entry[7:0] == 8'h00 &&
+          entry[15:8] == STATUS_ADDRESS) begin
+        return int'(entry[39:32]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check that REVISION reads its value and ignores writes. No operation follows the program's
+  // last STATUS read, so STATUS still holds the value that the program expected there.
+  task automatic check_revision();
+    int status;
+    bit traffic;
+    logic [7:0] values [$];
+    $display("cycle %0d: revision", cycle);
+    status = last_status_read();
+    if (status < 0) begin
+      fail("no STATUS read in the program to compare with");
+      return;
+    end
+    traffic = ring_traffic;
+    ring_traffic = 1'b0;
+
+    // Read every register before the writes
+    request_frame(REVISION_ADDRESS, 8'($urandom), REVISION_VALUE);
+    request_frame(WRITE | CONFIG_ADDRESS, 8'h35, 8'h00);
+    request_frame(CONFIG_ADDRESS, 8'($urandom), 8'h05);
+    request_frame(STATUS_ADDRESS, 8'($urandom), 8'(status));
+    request_frame(ID_ADDRESS, 8'($urandom), ID_VALUE);
+
+    // Write each bit both ways and some random values, each followed by REVISION and CONFIG
+    values = {8'h00, 8'hFF, 8'hEF, 8'h10, 8'h55, 8'hAA};
+    repeat (4) values.push_back(8'($urandom));
+    values.push_back(8'hFA);
+    foreach (values[i]) begin
+      request_frame(WRITE | REVISION_ADDRESS, values[i], 8'h00);
+      request_frame(REVISION_ADDRESS, 8'($urandom), REVISION_VALUE);
+      request_frame(CONFIG_ADDRESS, 8'($urandom), 8'h05);
+    end
+    request_frame(STATUS_ADDRESS, 8'($urandom), 8'(status));
+    request_frame(ID_ADDRESS, 8'($urandom), ID_VALUE);
+
+    read_revision_after_ring_reset();
+    ring_traffic = traffic;
+  endtask
+
+  // Read REVISION in the first frame that the node can take after ring_rst_n. The node is in
+  // reset up to R3 and acts only after an idle cycle, so the idle cycle is at R4 and byte 0 of
+  // the frame at R5.
+  task automatic read_revision_after_ring_reset();
+    // Take the ring inputs from the driver while it is idle
+    ring_next();
+    while (ring_in_valid || ring_request != REQUEST_NONE) ring_next();
+    ring_parked = 1'b1;
+
+    // Assert ring_rst_n on an idle ring, then start a valid run from F4
+    ring_rst_n = 1'b0;
+    repeat (3) ring_next();
+    ring_in_valid = 1'b1;
+    repeat (2) begin
+      ring_in_data = 8'($urandom);
+      ring_next();
+    end
+
+    // Release it with the run going on through R3, which the node ignores
+    ring_rst_n = 1'b1;
+    repeat (3) begin
+      ring_in_data = 8'($urandom);
+      ring_next();
+    end
+
+    // Idle at R4
+    ring_in_valid = 1'b0;
+    ring_next();
+    if (ring_high_edges != 4) fail($sformatf("REVISION frame starts %0d ring_clk edges after the release, not 4",
+                                             ring_high_edges));
+
+    // Send the read with byte 0 at R5, and see byte 2, taken at R7, leave in the next cycle
+    ring_frame_check = 1'b1;
+    ring_frame_expect = REVISION_VALUE;
+    ring_frames_sent++;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    ring_next();
+    ring_in_data = REVISION_ADDRESS;
+    ring_next();
+    ring_in_data = 8'($urandom);
+    ring_next();
+    $display("cycle %0d: REVISION read at R5 after ring_rst_n gives %h, valid %b", cycle, ring_out_data,
+             ring_out_valid);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== REVISION_VALUE) begin
+      fail($sformatf("REVISION read at R5 after ring_rst_n gave %h with ring_out_valid %b", ring_out_data,
+                     ring_out_valid));
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_next();
+    ring_parked = 1'b0;
+
+    // See CONFIG back at its reset value
+    request_frame(CONFIG_ADDRESS, 8'($urandom), 8'h00);
+    request_frame(REVISION_ADDRESS, 8'($urandom), REVISION_VALUE);
   endtask
 
   // Fail a run that stops making progress
@@ -1441,6 +1571,7 @@ module mxe_tb;
     end
     repeat (300) next_cycle();
     while (ring_request != REQUEST_NONE) next_cycle();
+    if (test_name == "ring") check_revision();
     report();
     if (errors == 0) begin
       $display("BENCH PASS");
