@@ -41,13 +41,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_HOOKS := $(addprefix $(FLOW_DIR)/,config.mk common.tcl stage_setup.tcl)
 FLOORPLAN_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,outline.tcl pins.tcl scan_replace.tcl \
 	macros.tcl keepout.tcl pdn.tcl floorplan_checks.tcl)
-PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_order.tcl place_checks.tcl placed.tcl)
-CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl scan_order.tcl hold_classes.tcl post_cts.tcl)
+PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl spares.tcl spares.csv scan_order.tcl \
+	place_checks.tcl placed.tcl)
+CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl scan_order.tcl hold_classes.tcl \
+	clock_keepout.tcl post_cts.tcl)
 ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl global_routed.tcl detail_routed.tcl)
 FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor \
+.PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor spare-plan check-spare-plan \
 	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
 	kit-late eco signoff-eco
 
@@ -119,6 +121,19 @@ $(CORRIDOR_PICTURE): $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	MXE_LEFS="$(PICTURE_LEFS)" MXE_PICTURE_DEF=$< MXE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	MXE_PICTURE_AREA="60 75 115 179.28" MXE_PICTURE_LAYERS=M5 MXE_PICTURE_WIDTH=600 \
 	$(PICTURE_EXE) -exit $(FLOW_DIR)/picture.tcl
+
+# Spare cell plan from the floorplan data, and the committed plan held to it
+SPARE_LEFS := $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+SPARE_PLAN_CHECK := $(FLOW_WORK)/spares.csv
+
+spare-plan: $(FLOORPLAN_DATA)
+	$(PYTHON) $(FLOW_ROOT)/scripts/spare_plan.py --floorplan $< --lef $(SPARE_LEFS) --output $(FLOW_DIR)/spares.csv
+
+check-spare-plan: $(FLOORPLAN_DATA)
+	$(PYTHON) $(FLOW_ROOT)/scripts/spare_plan.py --floorplan $< --lef $(SPARE_LEFS) --output $(SPARE_PLAN_CHECK)
+	@cmp -s $(SPARE_PLAN_CHECK) $(FLOW_DIR)/spares.csv || \
+		{ echo "check-spare-plan: FAIL, flow/spares.csv differs from the generator's plan"; exit 1; }
+	@echo "check-spare-plan: PASS, flow/spares.csv is the generator's plan"
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.def

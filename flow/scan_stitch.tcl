@@ -18,6 +18,9 @@ if {$unplaced} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# Add the spare cells where the plan puts them, so that the spare flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # Clock of each scan flop
 array unset ::mxe_domain
 array set source_of {}
