@@ -18,9 +18,9 @@ LATEST_DEF = $(lastword $(LAYOUT_DEFS))
 	check-eco check-eco-banned check-eco-changes check-eco-changes-case check-keepout check-eco-keepout \
 	check-sram-window check-sram-window-case
 
-checks: check-scan check-xprop check-slvt count-banned check-keepout
+checks: check-scan check-xprop check-slvt count-banned check-keepout check-spares
 checks-case: check-scan-case check-xprop-case check-slvt-case count-banned-case check-eco-changes-case \
-	check-sram-window-case
+	check-sram-window-case check-spares-case check-power-case
 
 $(KIT_MODELS): scripts/kit_models.py $(BENCH_MODELS)
 	@$(PYTHON) scripts/kit_models.py --kit-dir $(KIT_VERILOG_DIR) --skip-from $(BENCH_MODELS) --output $@
@@ -198,7 +198,7 @@ ECO_START_DEF ?= $(CHECK_LAYOUT)/6_final.def
 ECO_CASE := tests/cases/eco_changes_bad
 ECO_CASE_DIR := $(CHECKS_DIR)/eco_changes_case
 
-check-eco: check-eco-banned check-eco-changes check-eco-keepout
+check-eco: check-eco-banned check-eco-changes check-eco-keepout check-eco-spares
 
 check-eco-banned:
 	$(call require_file,$@,$(ECO_DEF),run make eco)
@@ -248,3 +248,49 @@ check-sram-window-case:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$@,$(CHECK_SRAM_WINDOW) SS=$(SRAM_WINDOW_CASE)/sram_window_SS.csv FF=$(SRAM_WINDOW_CASE)/sram_window_FF.csv,$(CHECKS_DIR)/sram_window_case.log,$(SRAM_WINDOW_CASE)/expected_failures.txt)
 	$(call expect_failure,$@,$(CHECK_SRAM_WINDOW) SS=$(SRAM_SHORT_CASE)/sram_window_SS.csv,$(CHECKS_DIR)/sram_window_short.log,$(SRAM_SHORT_CASE)/expected_failures.txt)
+
+# Workload power by group from a sign-off output folder, which must add up to its power_mw
+SIGNOFF_RUN ?=
+POWER_CASE := tests/cases/power_bad
+POWER_SHARE = $(PYTHON) scripts/power_share.py
+
+.PHONY: power-groups check-power-case
+
+power-groups:
+	@test -n "$(SIGNOFF_RUN)" || { echo "$@: FAIL, no sign-off output folder; give it as SIGNOFF_RUN=..."; exit 1; }
+	@$(POWER_SHARE) $(SIGNOFF_RUN)
+
+# A table cut off inside an SRAM row
+check-power-case:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,$@,$(POWER_SHARE) $(POWER_CASE),$(CHECKS_DIR)/power_case.log,$(POWER_CASE)/expected_failures.txt)
+
+# Spare cells against their plan, in the first close and in the ECO, which must leave them alone
+SPARES_PLAN ?= flow/spares.csv
+SPARES_FLOORPLAN ?= $(FLOORPLAN_DATA)
+SPARES_CASE := tests/cases/spares_bad
+SPARES_CASE_DIR := $(CHECKS_DIR)/spares_case
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --lef-dir $(KIT_LEF_DIR)
+
+.PHONY: check-spares check-eco-spares check-spares-case
+
+check-spares:
+	$(call require_file,$@,$(CHECK_LAYOUT)/6_final.def,run the layout)
+	$(call require_file,$@,$(SPARES_FLOORPLAN),run the floorplan)
+	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(CHECK_LAYOUT)/6_final.def
+
+check-eco-spares:
+	$(call require_file,$@,$(ECO_DEF),run make eco)
+	$(call require_file,$@,$(SPARES_FLOORPLAN),run the floorplan)
+	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(ECO_DEF)
+
+# A layout that breaks the plan, a plan with an unreadable row and a DEF cut off inside NETS
+check-spares-case:
+	@rm -rf $(SPARES_CASE_DIR) && mkdir -p $(SPARES_CASE_DIR)
+	@$(PYTHON) $(SPARES_CASE)/make_case.py --out $(SPARES_CASE_DIR) > /dev/null
+	@for file in spares.csv spares_bad_row.csv floorplan.tcl mxe.def truncated.def; do \
+	  cmp -s $(SPARES_CASE_DIR)/$$file $(SPARES_CASE)/$$file || { echo "$@: FAIL, $(SPARES_CASE)/$$file differs from its generator"; exit 1; }; \
+	done
+	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/check.log,$(SPARES_CASE)/expected_failures.txt)
+	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares_bad_row.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/row.log,$(SPARES_CASE)/expected_row_failures.txt)
+	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/truncated.def,$(SPARES_CASE_DIR)/truncated.log,$(SPARES_CASE)/expected_truncated_failures.txt)
