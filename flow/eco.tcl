@@ -227,6 +227,16 @@ puts -nonewline $file [string map $mapping $netlist]
 close $file
 puts "eco: wrote $::env(MXE_ECO_SYNTH_OUT) with [expr {[llength $mapping] / 2}] banned cell types swapped"
 
+# Keep the spare flops as they are, like the spare gates, so that a later change finds them as planned
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spares
+  }
+}
+puts "eco: kept $spares spare flops untouched"
+
 # Repair to zero slack, since timing here is on wires extracted with the late rules as at
 # sign-off. Nets that repair changes are estimated from their global routes.
 set routed_slack {}
