@@ -49,10 +49,19 @@ export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
 export HOLD_SLACK_MARGIN = 7
 export SETUP_SLACK_MARGIN = 25
 
+# Clock nets split where their sinks lie across the keep-out, and spare flops hung on the
+# finished tree (flow/clock_keepout.tcl, flow/spare_clocks.tcl)
+export MXE_KEEPOUT_SPLIT = 1
+export MXE_SPARES_AFTER_TREE = 1
+
 # Signal routing on M2 to M7, with M1 for pin access. M8 and M9 carry only the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_routed.tcl
+
+# Clock leaves whose flops arrive further than this from the mean at SS change flavour, on the
+# global routes and again on the extracted wires (flow/clock_balance.tcl)
+export MXE_LEAF_BALANCE_PS = 4
 export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))detail_routed.tcl
 
 # Final report on extracted wires, with the cell counts

@@ -63,6 +63,14 @@ file delete $report
 mxe_extract 5_2_route_sram
 mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, on extracted wires after routing"
 
+# Balance the clock leaves again on the extracted wires, where the trunk comes out earlier and
+# the gates' subtrees later than on the global routes
+if {[info exists ::env(MXE_LEAF_BALANCE_PS)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  mxe_balance_leaves $::env(MXE_LEAF_BALANCE_PS) 3 extracted
+  mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, on extracted wires, with the clock leaves balanced"
+}
+
 # Resize the buffers where that centres them better, routing the changed ones again, then
 # set their flavours on the new wires
 global_route -start_incremental

@@ -44,8 +44,8 @@ FLOORPLAN_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,outline.tcl pins.tcl s
 PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl spares.tcl spares.csv scan_order.tcl \
 	place_checks.tcl placed.tcl)
 CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl scan_order.tcl hold_classes.tcl \
-	clock_keepout.tcl post_cts.tcl)
-ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl global_routed.tcl detail_routed.tcl)
+	clock_keepout.tcl spare_clocks.tcl post_cts.tcl)
+ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl clock_balance.tcl global_routed.tcl detail_routed.tcl)
 FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 

@@ -2,6 +2,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
+# Balance the clock leaves on the global routes, where the wires' share of the skew shows
+if {[info exists ::env(MXE_LEAF_BALANCE_PS)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  mxe_balance_leaves $::env(MXE_LEAF_BALANCE_PS) 3 global_routing
+}
+
 # Centre the SRAM clocks again on the global routes, by their buffers' flavours
 mxe_size_sram_buffers flavours global_routing
 

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 source [file join [file dirname [info script]] hold_classes.tcl]
+source [file join [file dirname [info script]] clock_keepout.tcl]
+source [file join [file dirname [info script]] spare_clocks.tcl]
 
 set report [file join $::env(REPORTS_DIR) 4_mxe_sram_clocks.rpt]
 file delete $report
@@ -13,6 +15,20 @@ read_sdc $::env(MXE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Hang the spare flops on the tree
+if {[info exists ::mxe_spare_clocks] && [llength $::mxe_spare_clocks]} {
+  mxe_hook_spare_flops
+}
+
+# Split the clock nets whose sinks lie across the keep-out
+if {![info exists ::env(MXE_KEEPOUT_SPLIT)] || $::env(MXE_KEEPOUT_SPLIT)} {
+  mxe_load_floorplan
+  if {[mxe_split_keepout_nets]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 
 # Reorder the chains now that the tree stands. Stitched on the placement alone, neighbours
 # in a chain hang on different leaves, and hold repair pays for each hop to a later clock.
