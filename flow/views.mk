@@ -113,6 +113,9 @@ views-case:
 # Clock tree figures of a routed layout, one corner a session
 CLOCK_RESULTS ?= $(FLOW_RESULTS)
 CLOCK_OUT ?= $(BUILD)/checks/clock_tree
+# CLOCK_SPEF=placement measures a database of the tree stage on estimated wires
+CLOCK_DB ?= $(CLOCK_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(CLOCK_RESULTS)/6_final.spef
 CLOCK_NAMES ?= clk ring_clk
 CLOCK_CORNERS := SS FF
 
@@ -120,7 +123,7 @@ CLOCK_CORNERS := SS FF
 define run_clock_tree
 	@echo "clock-tree: measuring $(1) in $(CLOCK_RESULTS)"
 	@MXE_CLOCK_CORNER=$(1) MXE_CLOCK_OUT=$(abspath $(CLOCK_OUT)) MXE_CLOCK_NAMES="$(CLOCK_NAMES)" \
-	MXE_CLOCK_DB=$(CLOCK_RESULTS)/6_final.odb MXE_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
+	MXE_CLOCK_DB=$(CLOCK_DB) MXE_CLOCK_SPEF=$(CLOCK_SPEF) MXE_CLOCK_LAYERS=$(FLOW_DIR)/stage_setup.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	MXE_CLOCK_SDC=$(abspath constraints/mxe_func.sdc) MXE_CLOCK_LIBS="$(call view_libs,$(1))" \
 	$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_tree.tcl \
 	  > $(CLOCK_OUT)/clock_tree_$(1).log 2>&1 || { tail -5 $(CLOCK_OUT)/clock_tree_$(1).log; exit 1; }
@@ -129,7 +132,7 @@ define run_clock_tree
 endef
 
 # The database and parasitics are only read, so a missing one stops the target instead of rebuilding the layout
-clock-tree: | $(CLOCK_RESULTS)/6_final.odb $(CLOCK_RESULTS)/6_final.spef
+clock-tree: | $(CLOCK_DB) $(filter-out placement,$(CLOCK_SPEF))
 	@mkdir -p $(CLOCK_OUT)
 	$(foreach corner,$(CLOCK_CORNERS),$(call run_clock_tree,$(corner)))
 	@printf "%-9s %-6s %9s %9s %7s %7s %7s %9s %7s %7s\n" clock corner registers earliest mean latest skew late_skew gated widest

@@ -11,7 +11,10 @@ proc fail {message} {
 }
 
 # Check the inputs
-foreach {name what} {MXE_CLOCK_DB "routed database" MXE_CLOCK_SPEF parasitics MXE_CLOCK_SDC constraints} {
+# Parasitics "placement" estimates the wires of a placed database, as the flow does at the tree stage
+set estimated [expr {$::env(MXE_CLOCK_SPEF) eq "placement"}]
+foreach {name what} {MXE_CLOCK_DB "database" MXE_CLOCK_SPEF parasitics MXE_CLOCK_SDC constraints} {
+  if {$name eq "MXE_CLOCK_SPEF" && $estimated} continue
   if {![file readable $::env($name)]} {
     fail "$corner: no $what at $::env($name)"
   }
@@ -31,8 +34,15 @@ foreach lib $::env(MXE_CLOCK_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(MXE_CLOCK_SDC)
 set_propagated_clock [all_clocks]
-puts "clock_tree: $corner: reading $::env(MXE_CLOCK_SPEF)"
-read_spef $::env(MXE_CLOCK_SPEF)
+if {$estimated} {
+  puts "clock_tree: $corner: estimating wires on the placement"
+  source $::env(MXE_CLOCK_LAYERS)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  puts "clock_tree: $corner: reading $::env(MXE_CLOCK_SPEF)"
+  read_spef $::env(MXE_CLOCK_SPEF)
+}
 
 # Require every clock, each from a port
 foreach name $::env(MXE_CLOCK_NAMES) {
@@ -310,6 +320,9 @@ foreach name $::env(MXE_CLOCK_NAMES) {
 
 # Require extracted wires on every clock net that was traced
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+if {$estimated} {
+  set text ""
+}
 set unannotated {}
 foreach line [lrange [split $text \n] 1 end] {
   dict set unannotated [string trim $line] 1
