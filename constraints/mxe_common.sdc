@@ -113,6 +113,9 @@ port_budget $main_clock $test_budget {scan_en scan_mode}
 if {$mxe_mode eq "flow"} {
   # scan_mode changes only between test sessions and is constant in both signoff modes, so the flow leaves it free but does not time its paths through the reset bypass
   set_false_path -from [get_ports scan_mode]
+
+  # scan_en changes only in shift, where both clocks run at 100 MHz, so its way to the ring domain gets the shift period and not the crossing bound below
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Bound the resets
