@@ -49,7 +49,7 @@ ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl clock_bala
 FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor spare-plan check-spare-plan \
+.PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor picture-spares spare-plan check-spare-plan \
 	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
 	kit-late eco signoff-eco
 
@@ -65,7 +65,7 @@ final: $(FLOW_RESULTS)/6_final.def
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-layout: gds picture-routed picture-corridor
+layout: gds picture-routed picture-corridor picture-spares
 
 $(FLOORPLAN_DATA): $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.py
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) --lef-dir $(PLATFORM_LEF) --output $@
@@ -134,6 +134,17 @@ check-spare-plan: $(FLOORPLAN_DATA)
 	@cmp -s $(SPARE_PLAN_CHECK) $(FLOW_DIR)/spares.csv || \
 		{ echo "check-spare-plan: FAIL, flow/spares.csv differs from the generator's plan"; exit 1; }
 	@echo "check-spare-plan: PASS, flow/spares.csv is the generator's plan"
+
+# The spare cells and the revision register's tie cells in the routed layout
+SPARES_PICTURE := $(FLOW_WORK)/mxe_spares.png
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+picture-spares: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): $(FLOW_RESULTS)/6_final.def $(FLOORPLAN_DATA) $(FLOW_ROOT)/scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/spare_picture.py $< --output $@ \
+		--keepout $$(sed -n 's/^set ::mxe_keepout {\(.*\)}/\1/p' $(FLOORPLAN_DATA)) \
+		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.def

@@ -18,7 +18,7 @@ LATEST_DEF = $(lastword $(LAYOUT_DEFS))
 	check-eco check-eco-banned check-eco-changes check-eco-changes-case check-keepout check-eco-keepout \
 	check-sram-window check-sram-window-case
 
-checks: check-scan check-xprop check-slvt count-banned check-keepout check-spares
+checks: check-scan check-xprop check-slvt count-banned check-keepout check-spares check-spare-plan
 checks-case: check-scan-case check-xprop-case check-slvt-case count-banned-case check-eco-changes-case \
 	check-sram-window-case check-spares-case check-power-case
 
@@ -265,7 +265,7 @@ check-power-case:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$@,$(POWER_SHARE) $(POWER_CASE),$(CHECKS_DIR)/power_case.log,$(POWER_CASE)/expected_failures.txt)
 
-# Spare cells against their plan, in the first close and in the ECO, which must leave them alone
+# Spare cells against their plan, in the latest layout and in the ECO, which must leave them alone
 SPARES_PLAN ?= flow/spares.csv
 SPARES_FLOORPLAN ?= $(FLOORPLAN_DATA)
 SPARES_CASE := tests/cases/spares_bad
@@ -275,9 +275,9 @@ CHECK_SPARES = $(PYTHON) scripts/check_spares.py --lef-dir $(KIT_LEF_DIR)
 .PHONY: check-spares check-eco-spares check-spares-case
 
 check-spares:
-	$(call require_file,$@,$(CHECK_LAYOUT)/6_final.def,run the layout)
+	@test -n "$(LATEST_DEF)" || { echo "$@: FAIL, no placed or routed DEF in $(CHECK_LAYOUT); run the layout first"; exit 1; }
 	$(call require_file,$@,$(SPARES_FLOORPLAN),run the floorplan)
-	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(CHECK_LAYOUT)/6_final.def
+	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(LATEST_DEF)
 
 check-eco-spares:
 	$(call require_file,$@,$(ECO_DEF),run make eco)

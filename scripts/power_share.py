@@ -69,7 +69,13 @@ def read_report(path):
     return figures
 
 
-def read_table(path, macros, power, counts):
+def spare_kind(name):
+    """Kind of a spare from its name, spare_<group>_<kind>_<index> or spare_<group>_hold."""
+    match = re.match(r"spare_[^_]+_(.+?)(?:_\d+)?$", name)
+    return match.group(1) if match else "unnamed"
+
+
+def read_table(path, macros, power, counts, spares):
     try:
         handle = open(path, newline="")
     except OSError as error:
@@ -96,6 +102,11 @@ def read_table(path, macros, power, counts):
             group = group_of(row[0], row[1], macros)
             power[group] += watts * 1e3
             counts[group] += 1
+            if group == "spare cells":
+                kind = spare_kind(row[0])
+                spares.setdefault(kind, [0, 0.0])
+                spares[kind][0] += 1
+                spares[kind][1] += watts * 1e3
             if group == "SRAM instances" and row[1] in macros:
                 power["assumed SRAM power"] += macros[row[1]]
                 counts["assumed SRAM power"] += 1
@@ -125,7 +136,8 @@ def main():
     counts = dict.fromkeys(GROUPS, 0)
     macros = read_limits(args.limits)
     figures = read_report(report)
-    unreadable = read_table(table, macros or {}, power, counts)
+    spares = {}
+    unreadable = read_table(table, macros or {}, power, counts, spares)
     if macros is None or figures is None or unreadable is None:
         return 1
 
@@ -139,6 +151,11 @@ def main():
     print(f"power_share: {'standard cells':22s} {sum(counts[group] for group in STANDARD_CELLS):7d} {standard:8.2f} "
           f"{share(standard, total)}")
     print(f"power_share: {'total':22s} {'':7s} {total:8.2f}")
+
+    # Spares by kind, in microwatts since each is small
+    for kind in sorted(spares):
+        count, milliwatts = spares[kind]
+        print(f"power_share: spare {kind:16s} {count:7d} {milliwatts * 1e3:8.2f} uW")
 
     # Compare with the report's own figures
     status = 1 if unreadable else 0
