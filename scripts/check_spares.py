@@ -9,8 +9,8 @@ import sys
 
 REACH_UM = 12.0
 REVISION_REACH_UM = 15.0
-REVISION_VALUE = 0x10
 REVISION_BITS = 8
+REVISION_LINE = re.compile(r"^\s*localparam\s+logic\s*\[7:0\]\s*REVISION\s*=\s*8'h([0-9a-fA-F]{1,2})\s*;")
 PLAN_COLUMNS = ["group", "x_um", "y_um", "kind", "master", "count"]
 HOLDER_MASTER = "TIELOx1_ASAP7_75t_R"
 REVISION_MASTERS = {"u_high": "TIEHIx1_ASAP7_75t_R", "u_low": "TIELOx1_ASAP7_75t_R"}
@@ -20,12 +20,14 @@ LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 GATE_KINDS = ("inv1", "inv3", "buf2", "buf4", "nand2", "nor2", "ao21", "oa21", "ao22", "xor2", "xnor2")
 TIE_KINDS = ("tie_high", "tie_low")
 FLOP_CLOCKS = {"flop": "clk", "ring_flop": "ring_clk"}
+FLOP_CHAINS = {"flop": range(0, 16), "ring_flop": range(16, 17)}
 SCAN_ENABLE = "scan_en"
 
 TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_IN_PORT = re.compile(r"^scan_in\[(\d+)\]$")
 NOT_STANDARD = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
 
 # Timing repair rebuffers scan enable and scan paths with inverter pairs, some of them CKINVDC cells
@@ -137,6 +139,19 @@ def read_keepout(path):
     if len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
         raise InputError(f"{path}: ::mxe_keepout {match.group(1)} is not a box")
     return box
+
+
+def read_revision(path):
+    if not os.path.isfile(path):
+        raise InputError(f"the ring RTL {path} does not exist")
+    with open(path) as handle:
+        lines = [line for line in handle if re.search(r"\blocalparam\b.*\bREVISION\s*=", line)]
+    if not lines:
+        raise InputError(f"{path} has no localparam REVISION")
+    match = REVISION_LINE.match(lines[0])
+    if len(lines) > 1 or not match:
+        raise InputError(f"{path}: the REVISION line '{lines[0].strip()}' is not read as one 8-bit hex value")
+    return int(match.group(1), 16)
 
 
 def read_lefs(folder):
@@ -716,7 +731,147 @@ def check_connect(report, netlist, groups, spares):
                                       f"scan_in port, {chain_ends} feeding a scan_out port)")
 
 
-def check_revision(report, netlist, groups):
+def next_scan_flops(netlist, net):
+    # Scan flop SI pins and scan_out ports that a net reaches through scan buffers
+    flops, ports = [], []
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in netlist.loads(net):
+            if owner == "PIN":
+                if pin.startswith("scan_out"):
+                    ports.append(pin)
+            elif SCAN_FLOP.match(netlist.master(owner)):
+                if pin == "SI":
+                    flops.append(owner)
+            elif scan_buffer(netlist, owner):
+                nets.append(netlist.net_of(owner, netlist.single_output(owner)))
+    return flops, ports
+
+
+def walk_chains(report, netlist):
+    # Flop to chain and position, walking forward from each scan_in port
+    layout = netlist.layout
+    places = {}
+    starts = sorted((int(match.group(1)), name) for name in layout.pins
+                    if (match := SCAN_IN_PORT.match(name)))
+    if not starts:
+        report.fail("chain: the DEF has no scan_in port")
+    for chain, port in starts:
+        net = layout.pins[port]["net"]
+        position = 0
+        while True:
+            flops, ports = next_scan_flops(netlist, net)
+            last = port if position == 0 else f"position {position - 1}"
+            if len(flops) > 1:
+                branches = describe_pins([(flop, "SI") for flop in flops], netlist)
+                report.fail(f"chain: chain {chain} branches after {last} to {branches}")
+                break
+            if not flops:
+                if not ports:
+                    report.fail(f"chain: chain {chain} stops at net {net} after {position} flops, "
+                                "short of a scan_out port")
+                break
+            flop = flops[0]
+            if flop in places:
+                report.fail(f"chain: chain {chain} reaches {flop} at position {position}, "
+                            f"already at position {places[flop][1]} of chain {places[flop][0]}")
+                break
+            places[flop] = (chain, position)
+            position += 1
+            net = netlist.net_of(flop, "QN")
+    return places, len(starts)
+
+
+def check_chains(report, netlist, spares):
+    before = report.failures
+    places, count = walk_chains(report, netlist)
+    kept = {kind: [] for kind in FLOP_CHAINS}
+    for name, (_, kind, _) in sorted(spares.items()):
+        if kind not in FLOP_CHAINS or name not in netlist.layout.components:
+            continue
+        allowed = FLOP_CHAINS[kind]
+        wanted = f"chain {allowed[0]}" if len(allowed) == 1 else f"chains {allowed[0]} to {allowed[-1]}"
+        if name not in places:
+            report.fail(f"chain: {name} is in no chain from a scan_in port, it belongs in {wanted}")
+            continue
+        chain, position = places[name]
+        if chain not in allowed:
+            report.fail(f"chain: {name} ({kind}) is at position {position} of chain {chain}, not in {wanted}")
+        else:
+            kept[kind].append(places[name])
+    shown = []
+    for kind, found in kept.items():
+        if found:
+            chains = sorted({chain for chain, _ in found})
+            positions = sorted(position for _, position in found)
+            where = f"chain {chains[0]}" if len(chains) == 1 else f"chains {', '.join(str(c) for c in chains)}"
+            shown.append(f"{len(found)} {kind} in {where} (positions {positions[0]} to {positions[-1]})")
+    report.verdict("chain", before, f"{len(places)} flops traced in {count} chains from their scan_in ports, "
+                                    f"spare flops in their clock's chains: {', '.join(shown) or 'none'}")
+
+
+def held_cells(layout):
+    return {name for name, component in layout.components.items()
+            if name.startswith("spare_") or (name.startswith("u_ring.u_revision.") and TIE.match(component["master"]))}
+
+
+def cell_pins(layout, names):
+    pins = {name: {} for name in names}
+    for (owner, pin), net in layout.pin_net.items():
+        if owner in pins:
+            pins[owner][pin] = net
+    return pins
+
+
+def check_reference(report, layout, reference, path):
+    before = report.failures
+    dbu = layout.dbu
+    names = held_cells(layout) | held_cells(reference)
+    pins, reference_pins = cell_pins(layout, names), cell_pins(reference, names)
+
+    def place(component, scale):
+        if component["x"] is None:
+            return "none"
+        return f"({um(component['x'] / scale)}, {um(component['y'] / scale)})"
+
+    for name in sorted(names):
+        now, then = layout.components.get(name), reference.components.get(name)
+        if then is None:
+            report.fail(f"reference: {name} ({now['master']}) is not in the reference DEF")
+            continue
+        if now is None:
+            report.fail(f"reference: {name} ({then['master']}) of the reference DEF is missing")
+            continue
+
+        # Master, place, orientation and status
+        changes = []
+        if now["master"] != then["master"]:
+            changes.append(f"master {then['master']} to {now['master']}")
+        if place(now, dbu) != place(then, reference.dbu):
+            changes.append(f"location {place(then, reference.dbu)} to {place(now, dbu)} um")
+        if now["orient"] != then["orient"]:
+            changes.append(f"orientation {then['orient']} to {now['orient']}")
+        if now["status"] != then["status"]:
+            changes.append(f"status {then['status']} to {now['status']}")
+
+        # Nets on each pin
+        for pin in sorted(set(pins[name]) | set(reference_pins[name])):
+            old, new = reference_pins[name].get(pin), pins[name].get(pin)
+            if old != new:
+                changes.append(f"pin {pin} from {'no net' if old is None else 'net ' + old} "
+                               f"to {'no net' if new is None else 'net ' + new}")
+        if changes:
+            report.fail(f"reference: {name} differs from the reference DEF in {', '.join(changes)}")
+    report.verdict("reference", before, f"{len(names)} spare cells, holders and revision tie cells with the master, "
+                                        f"place, status and pin nets that {path} gives them")
+
+
+def check_revision(report, netlist, groups, expected):
     before = report.failures
     layout = netlist.layout
     dbu = layout.dbu
@@ -776,10 +931,10 @@ def check_revision(report, netlist, groups):
         return
     value = sum(value << bit for bit, value in enumerate(bits))
     report.note(f"revision: bits 7 to 0 read {read}, value 0x{value:02x}")
-    if value != REVISION_VALUE:
-        report.fail(f"revision: the tie cells read 0x{value:02x}, not 0x{REVISION_VALUE:02x}")
+    if value != expected:
+        report.fail(f"revision: the tie cells read 0x{value:02x}, not the RTL's 0x{expected:02x}")
     report.verdict("revision", before, f"16 tie cells in abutting pairs within {REVISION_REACH_UM:g} um of the ring "
-                                       f"group's centre, reading 0x{REVISION_VALUE:02x}")
+                                       f"group's centre, reading 0x{expected:02x}")
 
 
 def summarize(report, layout, groups, spares, cover):
@@ -836,6 +991,10 @@ def main():
     parser.add_argument("--plan", required=True, help="spare cell plan (flow/spares.csv)")
     parser.add_argument("--floorplan", required=True, help="floorplan data with ::mxe_keepout")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell and SRAM LEFs")
+    parser.add_argument("--rtl-ring", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                            "rtl", "mxe_ring.sv"),
+                        help="ring RTL with localparam REVISION (rtl/mxe_ring.sv)")
+    parser.add_argument("--reference", metavar="DEF", help="earlier layout whose spare and revision cells must be kept")
     parser.add_argument("def_file", metavar="DEF")
     args = parser.parse_args()
     report = Report()
@@ -846,12 +1005,18 @@ def main():
         spares = planned_spares(groups)
         report.note(f"plan {args.plan}: {len(groups)} groups, {len(spares)} spare cells")
         keepout = read_keepout(args.floorplan)
+        revision = read_revision(args.rtl_ring)
+        report.note(f"{args.rtl_ring}: REVISION 0x{revision:02x}")
         cells = read_lefs(args.lef_dir)
         unknown = sorted({master for _, (_, _, master) in spares.items() if master not in cells})
         if unknown:
             raise InputError(f"the plan names masters that the LEFs lack: {', '.join(unknown)}")
         report.note(f"reading {args.def_file}")
         layout = read_def(args.def_file)
+        reference = None
+        if args.reference:
+            report.note(f"reading the reference {args.reference}")
+            reference = read_def(args.reference)
     except InputError as error:
         report.fail(str(error))
         return 1
@@ -872,7 +1037,10 @@ def main():
     check_count(report, layout, netlist, groups, spares)
     check_place(report, layout, netlist, groups, spares, keepout)
     check_connect(report, netlist, groups, spares)
-    check_revision(report, netlist, groups)
+    check_chains(report, netlist, spares)
+    if reference:
+        check_reference(report, layout, reference, args.reference)
+    check_revision(report, netlist, groups, revision)
     summarize(report, layout, groups, spares, cover)
 
     if report.failures:

@@ -265,7 +265,8 @@ check-power-case:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,$@,$(POWER_SHARE) $(POWER_CASE),$(CHECKS_DIR)/power_case.log,$(POWER_CASE)/expected_failures.txt)
 
-# Spare cells against their plan, in the latest layout and in the ECO, which must leave them alone
+# Spare cells against their plan, in the latest layout and in the ECO, which must leave them as the
+# first close placed and connected them
 SPARES_PLAN ?= flow/spares.csv
 SPARES_FLOORPLAN ?= $(FLOORPLAN_DATA)
 SPARES_CASE := tests/cases/spares_bad
@@ -280,17 +281,24 @@ check-spares:
 	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(LATEST_DEF)
 
 check-eco-spares:
+	$(call require_file,$@,$(ECO_START_DEF),run the layout)
 	$(call require_file,$@,$(ECO_DEF),run make eco)
 	$(call require_file,$@,$(SPARES_FLOORPLAN),run the floorplan)
-	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) $(ECO_DEF)
+	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) --reference $(ECO_START_DEF) $(ECO_DEF)
 
-# A layout that breaks the plan, a plan with an unreadable row and a DEF cut off inside NETS
+# A layout that breaks the plan, a plan with an unreadable row, a DEF cut off inside NETS, an ECO that
+# moves and resizes spares of its reference, and ring RTL without its revision
+SPARES_CASE_CHECK = $(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl
+
 check-spares-case:
 	@rm -rf $(SPARES_CASE_DIR) && mkdir -p $(SPARES_CASE_DIR)
 	@$(PYTHON) $(SPARES_CASE)/make_case.py --out $(SPARES_CASE_DIR) > /dev/null
-	@for file in spares.csv spares_bad_row.csv floorplan.tcl mxe.def truncated.def; do \
+	@for file in spares.csv spares_bad_row.csv floorplan.tcl mxe_ring.sv ring_no_revision.sv mxe.def truncated.def \
+	  reference.def eco.def; do \
 	  cmp -s $(SPARES_CASE_DIR)/$$file $(SPARES_CASE)/$$file || { echo "$@: FAIL, $(SPARES_CASE)/$$file differs from its generator"; exit 1; }; \
 	done
-	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/check.log,$(SPARES_CASE)/expected_failures.txt)
-	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares_bad_row.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/row.log,$(SPARES_CASE)/expected_row_failures.txt)
-	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl $(SPARES_CASE)/truncated.def,$(SPARES_CASE_DIR)/truncated.log,$(SPARES_CASE)/expected_truncated_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/check.log,$(SPARES_CASE)/expected_failures.txt)
+	$(call expect_failure,$@,$(CHECK_SPARES) --plan $(SPARES_CASE)/spares_bad_row.csv --floorplan $(SPARES_CASE)/floorplan.tcl --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/row.log,$(SPARES_CASE)/expected_row_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/truncated.def,$(SPARES_CASE_DIR)/truncated.log,$(SPARES_CASE)/expected_truncated_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv --reference $(SPARES_CASE)/reference.def $(SPARES_CASE)/eco.def,$(SPARES_CASE_DIR)/reference.log,$(SPARES_CASE)/expected_reference_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/ring_no_revision.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/revision.log,$(SPARES_CASE)/expected_revision_failures.txt)

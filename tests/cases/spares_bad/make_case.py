@@ -19,7 +19,7 @@ PLAN = [
     ("g01", 30.0, 5.0, "flop", "SDFHx1_ASAP7_75t_R", 1),
     ("ring", 20.0, 14.0, "buf2", "BUFx2_ASAP7_75t_R", 1),
     ("ring", 20.0, 14.0, "tie_low", "TIELOx1_ASAP7_75t_R", 1),
-    ("ring", 20.0, 14.0, "ring_flop", "SDFHx1_ASAP7_75t_R", 2),
+    ("ring", 20.0, 14.0, "ring_flop", "SDFHx1_ASAP7_75t_R", 3),
 ]
 
 # Keep-out in um, on row boundaries
@@ -27,40 +27,40 @@ KEEPOUT = (14.04, 2.70, 18.0, 6.48)
 
 REVISION_Y = 16740
 REVISION_X = 16000
+REVISION = 0x10
 
 
 def row_y(index):
     return ROW_START + index * ROW_HEIGHT
 
 
-def write_plan(path, unreadable=False):
+def plan_text(unreadable=False):
     lines = ["# Spare cell plan of the bad spare case, written by make_case.py",
              "# Every standard-cell point lies within 30 um (x plus y) of a group's centre",
              "group,x_um,y_um,kind,master,count"]
     for index, (group, x, y, kind, master, count) in enumerate(PLAN):
         centre_y = "five" if unreadable and index == 1 else f"{y:.2f}"
         lines.append(f"{group},{x:.2f},{centre_y},{kind},{master},{count}")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
-def cells():
-    # name, master, x, y, status; g01 has its holder and none of its spare cells
+def cells(bad):
+    # name, master, x, y, status; in the bad layout g01 has its holder and none of its spare cells
     placed = [
         ("spare_g00_hold", "TIELOx1_ASAP7_75t_R", 9990, 4860, "FIXED"),
         ("spare_g00_inv1_0", "INVx1_ASAP7_75t_R", 10152, 4860, "FIXED"),
-        ("spare_g00_inv1_1", "INVx1_ASAP7_75t_R", 10314, 4860, "FIXED"),
         ("spare_g00_nand2_0", "NAND2x1_ASAP7_75t_R", 10476, 4860, "FIXED"),
         ("spare_g00_nand2_1", "NAND2x1_ASAP7_75t_R", 10854, 4860, "FIXED"),
-        ("spare_g00_ao21_0", "AO21x1_ASAP7_75t_R", 14040, 4320, "FIXED"),
+        ("spare_g00_ao21_0", "AO21x1_ASAP7_75t_R", *((14040, 4320) if bad else (11232, 4860)), "FIXED"),
         ("spare_g00_flop_0", "SDFHx1_ASAP7_75t_R", 8100, 5130, "FIXED"),
-        ("spare_g00_tie_high_0", "TIEHIx1_ASAP7_75t_R", 21000, 8100, "FIXED"),
+        ("spare_g00_tie_high_0", "TIEHIx1_ASAP7_75t_R", *((21000, 8100) if bad else (9828, 4860)), "FIXED"),
         ("spare_g01_hold", "TIELOx1_ASAP7_75t_R", 30024, 4860, "FIXED"),
         ("spare_ring_hold", "TIELOx1_ASAP7_75t_R", 19980, 13770, "FIXED"),
-        ("spare_ring_buf2_0", "BUFx4_ASAP7_75t_R", 20142, 13770, "FIXED"),
-        ("spare_ring_tie_low_0", "TIELOx1_ASAP7_75t_R", 20574, 13770, "PLACED"),
+        ("spare_ring_buf2_0", "BUFx4_ASAP7_75t_R" if bad else "BUFx2_ASAP7_75t_R", 20142, 13770, "FIXED"),
+        ("spare_ring_tie_low_0", "TIELOx1_ASAP7_75t_R", 20574, 13770, "PLACED" if bad else "FIXED"),
         ("spare_ring_ring_flop_0", "SDFHx2_ASAP7_75t_L", 18000, 14310, "FIXED"),
         ("spare_ring_ring_flop_1", "SDFHx1_ASAP7_75t_R", 21000, 14310, "FIXED"),
+        ("spare_ring_ring_flop_2", "SDFHx1_ASAP7_75t_R", 19500, 14580, "FIXED"),
         ("u_issue.u_gate", "ICGx1_ASAP7_75t_R", 6000, 5670, "PLACED"),
         ("u_issue.state_reg", "SDFHx1_ASAP7_75t_R", 6000, 6210, "PLACED"),
         ("u_issue.u_pick", "INVx1_ASAP7_75t_R", 11502, 4860, "PLACED"),
@@ -78,35 +78,48 @@ def cells():
         ("TAP_0", "TAPCELL_ASAP7_75t_R", ROW_START, ROW_START, "FIXED"),
         ("FILLER_0", "FILLER_ASAP7_75t_R", 30500, 2160, "PLACED"),
     ]
+    if bad:
+        placed.append(("spare_g00_inv1_1", "INVx1_ASAP7_75t_R", 10314, 4860, "FIXED"))
+    else:
+        placed += [("spare_g01_inv1_0", "INVx1_ASAP7_75t_R", 30186, 4860, "FIXED"),
+                   ("spare_g01_nor2_0", "NOR2x1_ASAP7_75t_R", 30348, 4860, "FIXED"),
+                   ("spare_g01_flop_0", "SDFHx1_ASAP7_75t_R", 29000, 5130, "FIXED")]
 
     # Revision pairs side by side, bit 2's low half one row up
     for bit in range(8):
         x = REVISION_X + bit * 400
         placed.append((f"u_ring.u_revision.g_bit[{bit}].u_high", "TIEHIx1_ASAP7_75t_R", x, REVISION_Y, "FIXED"))
-        low_y = REVISION_Y + ROW_HEIGHT if bit == 2 else REVISION_Y
+        low_y = REVISION_Y + ROW_HEIGHT if bad and bit == 2 else REVISION_Y
         placed.append((f"u_ring.u_revision.g_bit[{bit}].u_low", "TIELOx1_ASAP7_75t_R", x + 162, low_y, "FIXED"))
         placed.append((f"u_ring.u_read_{bit}", "BUFx2_ASAP7_75t_R", x, REVISION_Y + 2 * ROW_HEIGHT, "PLACED"))
     return placed
 
 
-def nets():
+def nets(bad):
+    # The bad layout leaves nand2_0's B open, takes inv1_0's output into logic, puts g00's flop behind a
+    # clock gate, and stitches the third ring flop into chain 0 where g01's flop belongs
+    g00_extra = [("spare_g00_inv1_1", "A")] if bad else [("spare_g00_nand2_0", "B")]
+    chain_0_end = "spare_ring_ring_flop_2" if bad else "spare_g01_flop_0"
+    ring_end = "spare_ring_ring_flop_1" if bad else "spare_ring_ring_flop_2"
+    g01_flops = [] if bad else [("spare_g01_flop_0", "CLK")]
     connections = {
-        # Holders, with nand2_0's B left open
-        "spare_g00_low": [("spare_g00_hold", "L"), ("spare_g00_inv1_0", "A"), ("spare_g00_inv1_1", "A"),
+        # Holders
+        "spare_g00_low": [("spare_g00_hold", "L"), ("spare_g00_inv1_0", "A"), *g00_extra,
                           ("spare_g00_nand2_0", "A"), ("spare_g00_nand2_1", "A"), ("spare_g00_nand2_1", "B"),
                           ("spare_g00_ao21_0", "A1"), ("spare_g00_ao21_0", "A2"), ("spare_g00_ao21_0", "B"),
                           ("spare_g00_flop_0", "D")],
-        "spare_g01_low": [("spare_g01_hold", "L")],
+        "spare_g01_low": [("spare_g01_hold", "L")] + ([] if bad else [
+                          ("spare_g01_inv1_0", "A"), ("spare_g01_nor2_0", "A"), ("spare_g01_nor2_0", "B"),
+                          ("spare_g01_flop_0", "D")]),
         "spare_ring_low": [("spare_ring_hold", "L"), ("spare_ring_buf2_0", "A"), ("spare_ring_ring_flop_0", "D"),
-                           ("spare_ring_ring_flop_1", "D")],
+                           ("spare_ring_ring_flop_1", "D"), ("spare_ring_ring_flop_2", "D")],
 
-        # A spare output taken into logic
-        "spare_use": [("spare_g00_inv1_0", "Y"), ("u_issue.u_pick", "A")],
-
-        # Clocks, g00's flop behind a clock gate
-        "clk": [("PIN", "clk"), ("u_issue.u_gate", "CLK")],
-        "gated_clk": [("u_issue.u_gate", "GCLK"), ("spare_g00_flop_0", "CLK"), ("u_issue.state_reg", "CLK")],
-        "ring_clk": [("PIN", "ring_clk"), ("ring_clock_buffer", "A"), ("spare_ring_ring_flop_1", "CLK")],
+        # Clocks
+        "clk": [("PIN", "clk"), ("u_issue.u_gate", "CLK")] + ([] if bad else [("spare_g00_flop_0", "CLK")]) + g01_flops,
+        "gated_clk": [("u_issue.u_gate", "GCLK"), ("u_issue.state_reg", "CLK")] +
+                     ([("spare_g00_flop_0", "CLK")] if bad else []),
+        "ring_clk": [("PIN", "ring_clk"), ("ring_clock_buffer", "A"), ("spare_ring_ring_flop_1", "CLK"),
+                     ("spare_ring_ring_flop_2", "CLK")],
         "ring_clk_leaf": [("ring_clock_buffer", "Y"), ("spare_ring_ring_flop_0", "CLK")],
 
         # Scan enable through a buffer and two inverters
@@ -114,42 +127,54 @@ def nets():
         "scan_en_1": [("scan_enable_buffer", "Y"), ("scan_enable_inv_0", "A")],
         "scan_en_2": [("scan_enable_inv_0", "Y"), ("scan_enable_inv_1", "A")],
         "scan_en_3": [("scan_enable_inv_1", "Y"), ("spare_g00_flop_0", "SE"), ("spare_ring_ring_flop_0", "SE"),
-                      ("spare_ring_ring_flop_1", "SE"), ("u_issue.state_reg", "SE")],
+                      ("spare_ring_ring_flop_1", "SE"), ("spare_ring_ring_flop_2", "SE"), ("u_issue.state_reg", "SE")]
+                     + ([] if bad else [("spare_g01_flop_0", "SE")]),
 
         # Chain 0 from scan_in[0] through g00's flop and a hold buffer
         "scan_in[0]": [("PIN", "scan_in[0]"), ("spare_g00_flop_0", "SI")],
         "scan_q_0": [("spare_g00_flop_0", "QN"), ("hold1", "A")],
         "scan_q_1": [("hold1", "Y"), ("u_issue.state_reg", "SI")],
-        "state": [("u_issue.state_reg", "QN"), ("u_issue.u_next", "A"), ("PIN", "scan_out[0]")],
+        "state": [("u_issue.state_reg", "QN"), ("u_issue.u_next", "A"), (chain_0_end, "SI")],
+        "scan_q_7": [(chain_0_end, "QN"), ("PIN", "scan_out[0]")],
 
-        # Chain 1 through the ring flops, the last one also driving logic
-        "scan_in[1]": [("PIN", "scan_in[1]"), ("hold2", "A")],
+        # Chain 16 through the ring flops
+        "scan_in[16]": [("PIN", "scan_in[16]"), ("hold2", "A")],
         "scan_q_2": [("hold2", "Y"), ("spare_ring_ring_flop_0", "SI")],
         "scan_q_3": [("spare_ring_ring_flop_0", "QN"), ("spare_ring_ring_flop_1", "SI")],
-        "scan_q_4": [("spare_ring_ring_flop_1", "QN"), ("scan_out_inv_0", "A"), ("u_ring.u_status", "A")],
+        "scan_q_4": [(ring_end, "QN"), ("scan_out_inv_0", "A")] + ([("u_ring.u_status", "A")] if bad else []),
         "scan_q_5": [("scan_out_inv_0", "Y"), ("scan_out_inv_1", "A")],
-        "scan_q_6": [("scan_out_inv_1", "Y"), ("PIN", "scan_out[1]")],
+        "scan_q_6": [("scan_out_inv_1", "Y"), ("PIN", "scan_out[16]")],
         "lane_sum": [("g_lane[0].u_lane.u_sum", "Y")],
     }
+    if bad:
+        connections["spare_use"] = [("spare_g00_inv1_0", "Y"), ("u_issue.u_pick", "A")]
+    else:
+        connections["scan_q_8"] = [("spare_ring_ring_flop_1", "QN"), ("spare_ring_ring_flop_2", "SI")]
 
-    # Revision 0x10, with bit 4's unused low half on a net of its own
+    # Revision, with each unused half on a net of its own where the value has a one
     for bit in range(8):
-        half, pin = ("u_high", "H") if bit == 4 else ("u_low", "L")
+        one = REVISION >> bit & 1
+        half, pin = ("u_high", "H") if one else ("u_low", "L")
         connections[f"revision[{bit}]"] = [(f"u_ring.u_revision.g_bit[{bit}].{half}", pin),
                                            (f"u_ring.u_read_{bit}", "A")]
-    connections["revision_spare_4"] = [("u_ring.u_revision.g_bit[4].u_low", "L")]
+        if one:
+            connections[f"revision_spare_{bit}"] = [(f"u_ring.u_revision.g_bit[{bit}].u_low", "L")]
     return connections
 
 
 PORTS = [("clk", "INPUT"), ("ring_clk", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"),
-         ("scan_in[1]", "INPUT"), ("scan_out[0]", "OUTPUT"), ("scan_out[1]", "OUTPUT")]
+         ("scan_in[16]", "INPUT"), ("scan_out[0]", "OUTPUT"), ("scan_out[16]", "OUTPUT")]
+
+# ECO changes against the clean reference layout
+MOVED = "spare_g00_nand2_1"
+RESIZED = ("spare_g00_flop_0", "SDFHx2_ASAP7_75t_R")
 
 
 def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def layout():
+def layout(bad=True, changed=False):
     lines = [
         "VERSION 5.8 ;",
         'DIVIDERCHAR "/" ;',
@@ -163,7 +188,10 @@ def layout():
         lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_START} {row_y(row)} {orient} DO 660 BY 1 STEP {SITE} 0 ;")
 
     # Components, named as the DEF writer escapes them
-    placed = cells()
+    placed = cells(bad)
+    if changed:
+        placed = [(name, RESIZED[1] if name == RESIZED[0] else master, x + SITE if name == MOVED else x, y, status)
+                  for name, master, x, y, status in placed]
     lines.append(f"COMPONENTS {len(placed)} ;")
     for name, master, x, y, status in placed:
         orient = "FS" if (y - ROW_START) // ROW_HEIGHT % 2 else "N"
@@ -186,7 +214,7 @@ def layout():
               f"    - PLACEMENT RECT ( {x1} {y1} ) ( {x2} {y2} ) ;", "END BLOCKAGES"]
 
     # Nets, a few of them with wiring to read past
-    connections = nets()
+    connections = nets(bad)
     lines.append(f"NETS {len(connections)} ;")
     for name, pins in connections.items():
         text = " ".join(f"( {owner} {pin} )" if owner == "PIN" else f"( {escape(owner)} {pin} )"
@@ -209,19 +237,38 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # Plan, a copy with an unreadable row, and the keep-out
-    write_plan(os.path.join(args.out, "spares.csv"))
-    write_plan(os.path.join(args.out, "spares_bad_row.csv"), unreadable=True)
-    with open(os.path.join(args.out, "floorplan.tcl"), "w") as handle:
-        handle.write("set ::mxe_keepout {" + " ".join(f"{value:.4f}" for value in KEEPOUT) + "}\n")
+    write(args.out, "spares.csv", plan_text())
+    write(args.out, "spares_bad_row.csv", plan_text(unreadable=True))
+    write(args.out, "floorplan.tcl", "set ::mxe_keepout {" + " ".join(f"{value:.4f}" for value in KEEPOUT) + "}\n")
 
-    # DEF, and a copy cut off inside NETS
+    # Ring RTL with the revision, and a copy without it
+    write(args.out, "mxe_ring.sv", ring_rtl(f"  localparam logic [7:0] REVISION = 8'h{REVISION:02x};\n"))
+    write(args.out, "ring_no_revision.sv", ring_rtl(""))
+
+    # Bad DEF, and a copy cut off inside NETS
     text = layout()
-    with open(os.path.join(args.out, "mxe.def"), "w") as handle:
+    write(args.out, "mxe.def", text)
+    cut = text[:text.index("    - scan_q_4")] + "    - scan_q_4 ( spare_ring_ring_flop_1 QN )\n"
+    write(args.out, "truncated.def", cut)
+
+    # Clean reference DEF, and its ECO with one spare moved by a site and one spare flop resized
+    write(args.out, "reference.def", layout(bad=False))
+    write(args.out, "eco.def", layout(bad=False, changed=True))
+
+
+def ring_rtl(revision):
+    return ("// Ring stub of the bad spare case, written by make_case.py\n"
+            "module mxe_ring;\n"
+            "  localparam logic [6:0] ADDRESS_REVISION = 7'h03;\n"
+            f"{revision}"
+            "endmodule\n")
+
+
+def write(folder, name, text):
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
         handle.write(text)
-    with open(os.path.join(args.out, "truncated.def"), "w") as handle:
-        handle.write(text[:text.index("    - scan_q_4")] + "    - scan_q_4 ( spare_ring_ring_flop_1 QN )\n")
-    for name in ("spares.csv", "spares_bad_row.csv", "floorplan.tcl", "mxe.def", "truncated.def"):
-        print(f"make_case: wrote {os.path.join(args.out, name)}")
+    print(f"make_case: wrote {path}")
 
 
 if __name__ == "__main__":

@@ -64,10 +64,9 @@ ROW ROW_56 asap7sc7p5t 2160 17280 N DO 660 BY 1 STEP 54 0 ;
 ROW ROW_57 asap7sc7p5t 2160 17550 FS DO 660 BY 1 STEP 54 0 ;
 ROW ROW_58 asap7sc7p5t 2160 17820 N DO 660 BY 1 STEP 54 0 ;
 ROW ROW_59 asap7sc7p5t 2160 18090 FS DO 660 BY 1 STEP 54 0 ;
-COMPONENTS 54 ;
+COMPONENTS 55 ;
     - spare_g00_hold TIELOx1_ASAP7_75t_R + FIXED ( 9990 4860 ) N ;
     - spare_g00_inv1_0 INVx1_ASAP7_75t_R + FIXED ( 10152 4860 ) N ;
-    - spare_g00_inv1_1 INVx1_ASAP7_75t_R + FIXED ( 10314 4860 ) N ;
     - spare_g00_nand2_0 NAND2x1_ASAP7_75t_R + FIXED ( 10476 4860 ) N ;
     - spare_g00_nand2_1 NAND2x1_ASAP7_75t_R + FIXED ( 10854 4860 ) N ;
     - spare_g00_ao21_0 AO21x1_ASAP7_75t_R + FIXED ( 14040 4320 ) N ;
@@ -79,6 +78,7 @@ COMPONENTS 54 ;
     - spare_ring_tie_low_0 TIELOx1_ASAP7_75t_R + PLACED ( 20574 13770 ) FS ;
     - spare_ring_ring_flop_0 SDFHx2_ASAP7_75t_L + FIXED ( 18000 14310 ) FS ;
     - spare_ring_ring_flop_1 SDFHx1_ASAP7_75t_R + FIXED ( 21000 14310 ) FS ;
+    - spare_ring_ring_flop_2 SDFHx1_ASAP7_75t_R + FIXED ( 19500 14580 ) N ;
     - u_issue.u_gate ICGx1_ASAP7_75t_R + PLACED ( 6000 5670 ) FS ;
     - u_issue.state_reg SDFHx1_ASAP7_75t_R + PLACED ( 6000 6210 ) FS ;
     - u_issue.u_pick INVx1_ASAP7_75t_R + PLACED ( 11502 4860 ) N ;
@@ -95,6 +95,7 @@ COMPONENTS 54 ;
     - scan_out_inv_1 INVx1_ASAP7_75t_R + PLACED ( 23500 14580 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 30500 2160 ) N ;
+    - spare_g00_inv1_1 INVx1_ASAP7_75t_R + FIXED ( 10314 4860 ) N ;
     - u_ring.u_revision.g_bit\[0\].u_high TIEHIx1_ASAP7_75t_R + FIXED ( 16000 16740 ) N ;
     - u_ring.u_revision.g_bit\[0\].u_low TIELOx1_ASAP7_75t_R + FIXED ( 16162 16740 ) N ;
     - u_ring.u_read_0 BUFx2_ASAP7_75t_R + PLACED ( 16000 17280 ) N ;
@@ -137,7 +138,7 @@ PINS 7 ;
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
         + PLACED ( 6000 42 ) N ;
-    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+    - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
         + PLACED ( 7000 42 ) N ;
@@ -145,7 +146,7 @@ PINS 7 ;
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
         + PLACED ( 8000 42 ) N ;
-    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
         + PLACED ( 9000 42 ) N ;
@@ -154,19 +155,18 @@ BLOCKAGES 2 ;
     - LAYER M1 RECT ( 14040 2700 ) ( 18000 6480 ) ;
     - PLACEMENT RECT ( 14040 2700 ) ( 18000 6480 ) ;
 END BLOCKAGES
-NETS 32 ;
+NETS 33 ;
     - spare_g00_low ( spare_g00_hold L ) ( spare_g00_inv1_0 A ) ( spare_g00_inv1_1 A ) ( spare_g00_nand2_0 A ) ( spare_g00_nand2_1 A ) ( spare_g00_nand2_1 B ) ( spare_g00_ao21_0 A1 ) ( spare_g00_ao21_0 A2 ) ( spare_g00_ao21_0 B ) ( spare_g00_flop_0 D ) + USE SIGNAL ;
     - spare_g01_low ( spare_g01_hold L ) + USE SIGNAL ;
-    - spare_ring_low ( spare_ring_hold L ) ( spare_ring_buf2_0 A ) ( spare_ring_ring_flop_0 D ) ( spare_ring_ring_flop_1 D ) + USE SIGNAL ;
-    - spare_use ( spare_g00_inv1_0 Y ) ( u_issue.u_pick A ) + USE SIGNAL ;
+    - spare_ring_low ( spare_ring_hold L ) ( spare_ring_buf2_0 A ) ( spare_ring_ring_flop_0 D ) ( spare_ring_ring_flop_1 D ) ( spare_ring_ring_flop_2 D ) + USE SIGNAL ;
     - clk ( PIN clk ) ( u_issue.u_gate CLK ) + USE SIGNAL ;
-    - gated_clk ( u_issue.u_gate GCLK ) ( spare_g00_flop_0 CLK ) ( u_issue.state_reg CLK ) + USE SIGNAL ;
-    - ring_clk ( PIN ring_clk ) ( ring_clock_buffer A ) ( spare_ring_ring_flop_1 CLK ) + USE SIGNAL ;
+    - gated_clk ( u_issue.u_gate GCLK ) ( u_issue.state_reg CLK ) ( spare_g00_flop_0 CLK ) + USE SIGNAL ;
+    - ring_clk ( PIN ring_clk ) ( ring_clock_buffer A ) ( spare_ring_ring_flop_1 CLK ) ( spare_ring_ring_flop_2 CLK ) + USE SIGNAL ;
     - ring_clk_leaf ( ring_clock_buffer Y ) ( spare_ring_ring_flop_0 CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( scan_enable_buffer A ) + USE SIGNAL ;
     - scan_en_1 ( scan_enable_buffer Y ) ( scan_enable_inv_0 A ) + USE SIGNAL ;
     - scan_en_2 ( scan_enable_inv_0 Y ) ( scan_enable_inv_1 A ) + USE SIGNAL ;
-    - scan_en_3 ( scan_enable_inv_1 Y ) ( spare_g00_flop_0 SE ) ( spare_ring_ring_flop_0 SE ) ( spare_ring_ring_flop_1 SE ) ( u_issue.state_reg SE ) + USE SIGNAL ;
+    - scan_en_3 ( scan_enable_inv_1 Y ) ( spare_g00_flop_0 SE ) ( spare_ring_ring_flop_0 SE ) ( spare_ring_ring_flop_1 SE ) ( spare_ring_ring_flop_2 SE ) ( u_issue.state_reg SE ) + USE SIGNAL ;
     - scan_in\[0\] ( PIN scan_in[0] ) ( spare_g00_flop_0 SI ) + USE SIGNAL ;
     - scan_q_0 ( spare_g00_flop_0 QN ) ( hold1 A ) + USE SIGNAL
       + ROUTED M2 ( 9000 5265 ) ( 9500 * )
@@ -176,8 +176,12 @@ NETS 32 ;
       + ROUTED M2 ( 9000 5265 ) ( 9500 * )
       NEW M3 ( 9500 5265 ) ( * 5535 )
       NEW M2 ( 9500 5265 ) VIA23 ;
-    - state ( u_issue.state_reg QN ) ( u_issue.u_next A ) ( PIN scan_out[0] ) + USE SIGNAL ;
-    - scan_in\[1\] ( PIN scan_in[1] ) ( hold2 A ) + USE SIGNAL ;
+    - state ( u_issue.state_reg QN ) ( u_issue.u_next A ) ( spare_ring_ring_flop_2 SI ) + USE SIGNAL ;
+    - scan_q_7 ( spare_ring_ring_flop_2 QN ) ( PIN scan_out[0] ) + USE SIGNAL
+      + ROUTED M2 ( 9000 5265 ) ( 9500 * )
+      NEW M3 ( 9500 5265 ) ( * 5535 )
+      NEW M2 ( 9500 5265 ) VIA23 ;
+    - scan_in\[16\] ( PIN scan_in[16] ) ( hold2 A ) + USE SIGNAL ;
     - scan_q_2 ( hold2 Y ) ( spare_ring_ring_flop_0 SI ) + USE SIGNAL
       + ROUTED M2 ( 9000 5265 ) ( 9500 * )
       NEW M3 ( 9500 5265 ) ( * 5535 )
@@ -194,19 +198,20 @@ NETS 32 ;
       + ROUTED M2 ( 9000 5265 ) ( 9500 * )
       NEW M3 ( 9500 5265 ) ( * 5535 )
       NEW M2 ( 9500 5265 ) VIA23 ;
-    - scan_q_6 ( scan_out_inv_1 Y ) ( PIN scan_out[1] ) + USE SIGNAL
+    - scan_q_6 ( scan_out_inv_1 Y ) ( PIN scan_out[16] ) + USE SIGNAL
       + ROUTED M2 ( 9000 5265 ) ( 9500 * )
       NEW M3 ( 9500 5265 ) ( * 5535 )
       NEW M2 ( 9500 5265 ) VIA23 ;
     - lane_sum ( g_lane\[0\].u_lane.u_sum Y ) + USE SIGNAL ;
+    - spare_use ( spare_g00_inv1_0 Y ) ( u_issue.u_pick A ) + USE SIGNAL ;
     - revision\[0\] ( u_ring.u_revision.g_bit\[0\].u_low L ) ( u_ring.u_read_0 A ) + USE SIGNAL ;
     - revision\[1\] ( u_ring.u_revision.g_bit\[1\].u_low L ) ( u_ring.u_read_1 A ) + USE SIGNAL ;
     - revision\[2\] ( u_ring.u_revision.g_bit\[2\].u_low L ) ( u_ring.u_read_2 A ) + USE SIGNAL ;
     - revision\[3\] ( u_ring.u_revision.g_bit\[3\].u_low L ) ( u_ring.u_read_3 A ) + USE SIGNAL ;
     - revision\[4\] ( u_ring.u_revision.g_bit\[4\].u_high H ) ( u_ring.u_read_4 A ) + USE SIGNAL ;
+    - revision_spare_4 ( u_ring.u_revision.g_bit\[4\].u_low L ) + USE SIGNAL ;
     - revision\[5\] ( u_ring.u_revision.g_bit\[5\].u_low L ) ( u_ring.u_read_5 A ) + USE SIGNAL ;
     - revision\[6\] ( u_ring.u_revision.g_bit\[6\].u_low L ) ( u_ring.u_read_6 A ) + USE SIGNAL ;
     - revision\[7\] ( u_ring.u_revision.g_bit\[7\].u_low L ) ( u_ring.u_read_7 A ) + USE SIGNAL ;
-    - revision_spare_4 ( u_ring.u_revision.g_bit\[4\].u_low L ) + USE SIGNAL ;
 END NETS
 END DESIGN

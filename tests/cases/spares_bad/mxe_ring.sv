@@ -1,0 +1,5 @@
+// Ring stub of the bad spare case, written by make_case.py
+module mxe_ring;
+  localparam logic [6:0] ADDRESS_REVISION = 7'h03;
+  localparam logic [7:0] REVISION = 8'h10;
+endmodule
