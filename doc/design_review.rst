@@ -334,3 +334,126 @@ flow, the ring clock's bounded crossings, the two flow corners against one
 sign-off corner a session, SRAM output hold, SRAM input setup against the
 decode budget, the load change when a delay cell comes out, and the tree
 builder resizing the chain's buffer.
+
+Spare plan of release 1.3
+-------------------------
+
+The spare plan in the specification (Spare cells), with its three example
+changes still in draft, the REVISION register and the requirements, was
+given to a reviewer who had no part in it, to break it with concrete
+metal-only changes. The reviewer worked each change on the routed layouts
+of runs route-mc8 and eco-mc8 (late kit, SS). Finding C8 of release 1.2,
+the clock leaves over the keep-out, is closed by the split at the keep-out
+in the flow of release 1.3 (route-mc8: none).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The timing claim behind the 30 um rule was 2 to 4 times low. A 1x
+       gate drives 6.4 ps/fF at SS with the late kit, not 3.2, and the
+       claim left out the gate's own delay and the load on the tapped
+       driver. On the ECO layout an AO21 in series 30 um away added
+       99.9 ps, the ``BUFx4`` 90.1 ps, and an XOR2 inverting
+       ``g_lane[2].u_lane.ex2_result[15]`` took its slack from +30.2 to
+       -29.3 ps.
+     - serious
+     - The specification now gives the measured cost and the units whose
+       paths can take it (at least 100 ps of slack), and says that the
+       lanes' result and product paths, where 252 of 632 registers keep
+       less than 80 ps, cannot take a spare in series. Faster spares in
+       the lanes would need a new placement; they are not in this release.
+     - the reviewer's timing of the three changes on eco-mc8; open for
+       the lanes
+   * - S2
+     - The main side of the ring crossings and the reset synchronizers (x
+       188 to 195 um, y 5 to 14 um) has no spare flop on ``clk`` within
+       37 um, although an ungated leaf lies 2.6 um from the ring group's
+       centre. The first example needs its holding flop there.
+     - moderate
+     - Not changed in this release, whose layout was signed off when the
+       finding came. The example takes the flop from g09, and the limit
+       is stated in the specification and the integration notes.
+     - example 1 (Specification, Example changes); open
+   * - S3
+     - The ring area holds too few spares for more than one ring change:
+       one new STATUS bit uses both AO22 and both AO21 cells of the ring
+       group and g00, and a 4-bit field cannot be built.
+     - moderate
+     - As S2: stated as a limit, not changed.
+     - open
+   * - S4
+     - The specification did not yet hold the three example changes,
+       while the integration notes pointed to them.
+     - moderate
+     - The examples are in the specification, worked out on the placed
+       layout of route-mc8, each checked against the changed RTL and timed
+       on the placement.
+     - Specification, Example changes
+   * - S5
+     - The own check did not check a spare flop's chain: a ring flop
+       swapped into a ``clk`` chain passed.
+     - minor
+     - ``check_spares.py`` walks every chain from its ``scan_in`` port and
+       requires the ring flops in chain 16 and the others in chains 0 to
+       15; the bad case has a ring flop in chain 0.
+     - ``make check-spares-case``; ``make check-spares``
+   * - S6
+     - ``check-eco-spares`` held the ECO to the plan but not to the first
+       close: a spare moved by a site or a resized spare flop passed.
+     - minor
+     - ``check-eco-spares`` compares every spare, holder and revision tie
+       cell with the first close's DEF (master, place, orientation, status
+       and the net on each pin), and a second bad case moves one spare and
+       resizes a spare flop.
+     - ``make check-spares-case``; ``make check-eco``
+   * - S7
+     - ``check-spares`` reads the latest DEF, so it passes on the placement
+       alone.
+     - minor
+     - Left as it is, so that CI checks the spares on the placement. ``make
+       signoff`` runs it after the routed layout is built, when the routed
+       DEF is the latest.
+     - ``make signoff``
+   * - S8
+     - The specification put the ring node's cells within 15 um of a
+       group; the check measured 16.1 um.
+     - minor
+     - The measured figures are given.
+     - Specification, Spare cells
+   * - S9
+     - The integration notes did not say that the spares are held
+       untouched in the database, which the layout tool enforces, nor where
+       a cleared bit takes its reset from.
+     - minor
+     - Both are in the integration notes (Metal changes).
+     - integration notes
+   * - S10
+     - A change across a bus (a 16-bit delay, an 8-bit operand source)
+       finds too few flops and AO22 cells within reach.
+     - minor
+     - Stated as a limit in the specification and the integration notes.
+     - open
+   * - S11
+     - The check held REVISION to a written 0x10, so every metal revision
+       would need an edit to the check.
+     - minor
+     - The check reads the value from the RTL.
+     - ``make check-spares``
+
+Walked through without a fault: the counts (854 spares and 52 holders,
+1.86% of 48,667 standard cells), the 30 um cover on a 1 um grid and the
+82 um flop cover, every spare fixed within 10.8 um of its centre and none in
+the keep-out or an SRAM halo, held inputs and open outputs in both DEFs,
+holders of 26 to 30 inputs against no limit in the kit, every spare flop on
+an ungated leaf of its own clock and in a chain, the revision pairs and
+their value in both layouts, no banned spare, the ECO leaving every spare as
+it was, and changes to an SRAM enable, a clock gate enable, the issue
+decode, a forced enable, a changed constant and a flop with a clear, which
+fit.

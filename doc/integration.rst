@@ -179,18 +179,18 @@ Clocks
    * - ``clk``
      - 1.0 GHz, 100 MHz in shift
      - everything but the ring node
-     - 304, 220, 172 ps
+     - 295, 213, 167 ps
    * - ``ring_clk``
      - 100 MHz
      - ring node and ring registers
-     - 67, 49, 39 ps
+     - 59, 44, 35 ps
 
 The arrivals are sign-off's figures for the first close (run
-signoff-mc7). In the ECO layout with the late kit, ``clk`` arrives at 314,
-226 and 177 ps. The clocks are asynchronous to each other. They meet only
+signoff-mc8). In the ECO layout with the late kit, ``clk`` arrives at 303,
+219 and 172 ps. The clocks are asynchronous to each other. They meet only
 at the block's own synchronizers and handshakes, so you need no relation
-between them. The SRAMs are clocked on the register tree, 5.8 to 33.1 ps
-ahead of the flops that drive them at SS and FF (6.1 to 33.2 ps in the ECO
+between them. The SRAMs are clocked on the register tree, 3.9 to 33.0 ps
+ahead of the flops that drive them at SS and FF (3.9 to 34.6 ps in the ECO
 layout). The trees' spread is given in the specification (Clock
 structure).
 
@@ -239,7 +239,8 @@ Scan
 
 The block has 17 scan chains. Chains 0 to 15 are on ``clk``, and chain 16
 is on ``ring_clk``, so no chain mixes clocks. Every flop is a scan flop
-except the three reset synchronizer flops of each domain.
+except the three reset synchronizer flops of each domain. The chains hold
+the 70 spare flops on ``clk`` and the four on ``ring_clk`` (Metal changes).
 
 .. list-table::
    :header-rows: 1
@@ -248,17 +249,17 @@ except the three reset synchronizer flops of each domain.
      - clock
      - length
      - end to end
-   * - 0 to 6, 8 to 14
+   * - 0, 2, 4, 6, 8, 10, 12, 14
      - ``clk``
-     - 598 flops
+     - 602 flops
      - not inverted
-   * - 7, 15
+   * - 1, 3, 5, 7, 9, 11, 13, 15
      - ``clk``
-     - 599 flops
+     - 603 flops
      - inverted
    * - 16
      - ``ring_clk``
-     - 44 flops
+     - 48 flops
      - not inverted
 
 Each scan flop passes its inverted state to the next flop, so a chain of an
@@ -331,14 +332,19 @@ points.
      - run
    * - static drop, worst rail
      - 1.37% (9.6 mV) against the block's 1.5%
-     - signoff-mc6f, first close and ECO alike
+     - signoff-mc8, first close and ECO alike
    * - workload power at TT
-     - 142.2 mW, 129.3 mW of it in the SRAMs (estimate)
-     - signoff-mc6f
+     - 142.00 mW (142.27 mW in the ECO layout)
+     - signoff-mc8, eco-mc8
 
-The SRAM power is the typical model's power with the 4 mW for each
+The workload power of the first close splits into the 18 SRAM instances
+on their typical models (51.29 mW), the assumed SRAM power of 4 mW for each
 ``fakeram_256x64`` and 7 mW for each ``fakeram_256x128`` that the
-specification assumes on top.
+specification adds on top of them (78.00 mW), and the standard cells
+(12.71 mW: clock network 2.99 mW, hold buffers 0.12 mW, spare cells
+0.09 mW and the other cells 9.51 mW). ``make power-groups
+SIGNOFF_RUN=FOLDER`` gives the split of a sign-off run. The SRAM figures
+are estimates.
 
 Timing views
 ------------
@@ -428,21 +434,92 @@ installed kit into ``build/kit_late``, and ``make eco`` takes the first
 close's routed database through it. The ECO layout is in ``build/eco``, and
 its views in ``build/views/eco``.
 
-The ECO swapped the 57 banned instances of the first close (banned buffers
-to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT), resized
-one hold buffer from ``BUFx2`` to ``BUFx4``, and rerouted the changed nets.
-It changed 58 of 57,556 instances (0.10%), and left the SRAMs, pins,
-outline, keep-out, corridor, clock tree and scan chains as they were. Both
-layouts pass sign-off (runs signoff-mc6f and eco-mc6f). With the late kit
-the worst setup slack at SS is +17.4 ps and the worst hold slack at FF +10.8
-ps, against +21.1 ps and +10.4 ps for the first close with the installed
-kit.
+The ECO swapped the 32 banned instances of the first close (banned buffers
+to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT) and
+rerouted the changed nets. It changed 32 of 55,599 instances (0.06%), and
+left the SRAMs, pins, outline, keep-out, corridor, clock tree, scan chains
+and every spare cell as they were. Both layouts pass sign-off (runs
+signoff-mc8 and eco-mc8). With the late kit the worst setup slack at SS is
++43.1 ps and the worst hold slack at FF +7.4 ps, against +51.6 ps and +7.2
+ps for the first close with the installed kit.
 
 The pins, the abstract, the corridor and the scan views are the same for
 both layouts,
 so you can change from one to the other without changes in the parent's
 floorplan or test program. Only the timing models, the netlist, the
 parasitics and the GDS differ.
+
+Metal changes
+-------------
+
+The ECO layout is the tape-out database, and it is built so that a later
+revision can change the function in metal alone. It carries spare cells and
+a register that tells software which metal revision it is.
+
+REVISION (ring address 0x03, Interface, Ring registers) reads 0x10 in this
+release. Each of its eight bits is a net joined to one cell of a pair of tie
+cells, ``u_ring.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
+``u_ring.u_revision.g_bit[i].u_low`` (``TIELOx1``), which abut in one row
+beside the ring node's spare group. Today bit 4 is on its ``u_high`` and the
+others on their ``u_low``. To count a metal revision, move the net of each
+bit that changes to the other cell of its pair, for example bit 0 to
+``g_bit[0].u_high`` for metal revision 1.
+
+The spare cells stand in 52 groups that ``flow/spares.csv`` lists with
+their centres and kinds, so that every point of the standard-cell area is
+within 30 um (x plus y) of a group. Each group has inverters, buffers,
+NAND2, NOR2, AO21, OA21, AO22, XOR2, XNOR2, a tie-high and a tie-low cell,
+and the 35 groups in the middle band and the coefficient channel add two
+scan flops on ``clk``. The ring group near the ring pins adds four scan
+flops on ``ring_clk``. The Specification (Spare cells) gives the rule, the
+kinds and three worked changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - name
+     - connections today
+   * - spare gate
+     - ``spare_<group>_<kind>_<index>``
+     - every input on the group's net ``spare_<group>_low``, output open
+   * - spare tie cell
+     - ``spare_<group>_tie_high_0``, ``spare_<group>_tie_low_0``
+     - output open
+   * - spare flop
+     - ``spare_<group>_flop_<index>``, ``spare_ring_ring_flop_<index>``
+     - D on ``spare_<group>_low``, SE on the scan enable, CLK on a leaf of
+       its clock's tree with no clock gate above it, SI and QN in a scan
+       chain
+   * - holder
+     - ``spare_<group>_hold``
+     - tie-low cell driving ``spare_<group>_low``
+
+To use a spare gate, disconnect the inputs you need from
+``spare_<group>_low`` and join them and the output to the logic. To use a
+spare flop, move D to the new logic and take its QN where the new state is
+read. Its scan connections stay, so it keeps its place in the chain, and
+the scan order of the views stays correct. The spare flops have no reset
+pin, so a bit that ``rst_n`` must clear needs its clear built from gates
+into D. The scan flops' only output is QN, so the state is inverted unless
+you invert D as well.
+
+The gates, tie cells, holders and the revision tie cells are held
+untouched in both databases, and in the ECO database the spare flops too.
+The layout tool refuses to change the connections of such a cell (ODB-0370),
+so clear the hold on the cells that a change uses first. A clear for a bit
+that ``rst_n`` must clear comes from the synchronized reset of the domain
+(``u_reset_sync`` for ``clk``, ``u_ring_reset_sync`` for ``ring_clk``): the
+``rst_n`` and ``ring_rst_n`` pins reach only the synchronizers, and the
+constraints bound their paths at 1 ns and check no hold on them. ``make
+check-spares`` and ``make check-eco-spares`` count every spare and check its
+connections.
+
+A spare gate in series on a path adds about 100 ps at SS with the late kit,
+so the lanes' result and product paths, which keep less than 80 ps, cannot
+take one. The ring node and the crossings have few spares near them, and a
+change across a bus finds too few flops. The Specification lists these
+limits (Spare cells).
 
 Estimates
 ---------

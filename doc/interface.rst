@@ -536,6 +536,11 @@ are lost.
      - 0x00
      - bit 0 ``illegal``, bit 1 ``unfilled``, bit 2 ``fill_cut``, bit 3
        ``configured``; bits 7:4 read 0
+   * - 0x03
+     - REVISION
+     - read
+     - 0x10
+     - bits 7:4: base-layer revision; bits 3:0: metal revision
 
 CONFIG is held in the ring domain and copied to a shadow in the main domain
 by a handshake. A write reaches the shadow within 12 ``ring_clk`` cycles, and
@@ -547,6 +552,13 @@ width is followed by a transfer. A ring reset alone sends nothing while
 ``configured`` is 1, so the shadow keeps the written value.
 STATUS bits 2:0 are copies of sticky bits in the main domain, which only
 ``rst_n`` clears, and reach the register within 12 ``ring_clk`` cycles.
+
+REVISION tells software which layout it is talking to. Its value comes from
+tie cells, so it holds from the first frame that the node takes after
+``ring_rst_n`` and does not depend on either reset. It reads 0x10 in this
+release: base-layer revision 1, metal revision 0. A change made in metal
+alone raises the metal revision, and a new set of base layers raises the
+base-layer revision and sets the metal revision back to 0.
 
 Resets
 ------

@@ -505,13 +505,35 @@ Plan
 - Hold is repaired behind the tree, on the global routes and last on the
   extracted wires after routing, and setup to a margin of 25 ps (see Hold
   margins).
+- The spare flops are taken off their clocks while the tree is built and
+  hung on the ungated leaf with the nearest pin afterwards (Spare cells).
+- Once the tree stands, each clock net whose sinks lie on another side of
+  the keep-out than its driver gives those sinks a copy of its driver,
+  driven from the same net and placed among them. The side of a point is
+  the one that it stands furthest out from, so a net with all its pins on
+  one side has no wire over the keep-out. Sinks held untouched (the SRAM
+  clock chains) stay where they are.
+- On the global routes, and again on the extracted wires after routing,
+  every ``clk`` leaf whose flops arrive more than 4 ps before or after the
+  mean of all flops at SS moves its driver one flavour slower or faster
+  (SLVT, LVT, RVT), each driver in one direction only. A buffer above leaves
+  that are at the end of their range moves once all its leaves ask for the
+  same direction. The flavours share their layout, so no wire changes, and
+  the clock gates keep their cells. This delays the ungated leaves, which
+  the tree builder leaves ahead of the gated ones, and speeds the late
+  register-file leaves.
 
 The first form of the plan, with one RVT delay cell a chain and the scan
 order priced by arrival alone, was reviewed before the layout runs (Design
 review, C1 to C8). The trials that changed it to the form above are in the
 run record of route-mc7.
+The last three items came with release 1.3. Their trials are in the run
+record of route-mc8: on the placement of release 1.3, the split took the
+clock nets with sinks routed over the keep-out from 56 to none, and the
+balance took the late skew at SS from about 59 ps on the global routes to
+about 30 ps.
 
-The trees as built in run route-mc7 are measured by ``make clock-tree`` on
+The trees as built in run route-mc8 are measured by ``make clock-tree`` on
 the routed database and the flow's extracted wires, one corner a session.
 An arrival is the insertion delay from the clock port to a flop's clock
 pin, early and late as timed with the 5% derates. Skew is the latest late
@@ -532,46 +554,49 @@ less earliest early.
      - late skew (ps)
      - spread inside one gated leaf (ps)
    * - ``clk``, SS
-     - 9,573
-     - 263.9
-     - 306.3
-     - 357.3
-     - 93.4
-     - 56.4
-     - 28.5 (74.0)
+     - 9,643
+     - 261.0
+     - 296.4
+     - 338.0
+     - 77.0
+     - 32.5
+     - 22.0 (64.9)
    * - ``clk``, FF
-     - 9,573
-     - 149.7
-     - 172.8
-     - 201.5
-     - 51.8
-     - 31.7
-     - 19.2 (43.1)
+     - 9,643
+     - 145.3
+     - 167.4
+     - 199.2
+     - 54.0
+     - 31.2
+     - 22.6 (45.7)
    * - ``ring_clk``, SS
-     - 47
-     - 61.6
-     - 67.0
-     - 72.8
-     - 11.1
-     - 1.0
+     - 51
+     - 53.8
+     - 59.1
+     - 66.1
+     - 12.3
+     - 3.3
      - no gates
    * - ``ring_clk``, FF
-     - 47
-     - 36.1
-     - 39.2
-     - 42.6
-     - 6.4
-     - 0.9
+     - 51
+     - 32.0
+     - 35.2
+     - 39.6
+     - 7.6
+     - 2.6
      - no gates
 
-Route-mc6f had 74.4 ps of late skew at SS and 37.8 ps at FF, a mean of
-309.9 ps at SS, and 26.5 ps (72.6 ps) inside its widest gated leaf. The
-skew that is left comes from two places. The ungated flops arrive
-18.5 ps earlier than the gated ones on average at SS (313.4 against
-331.9 ps), and the register-file gates' subtrees, whose nets span 50 to
-90 um, come out of routing later than the tree builder priced them while
-the trunk comes out earlier. The SRAMs lead their drivers by 8.5 to 33.1 ps
-at SS and 5.8 to 15.2 ps at FF (``make check-sram-window``).
+The counts include the 70 spare flops on ``clk`` and the four on
+``ring_clk``. Route-mc7 had 56.4 ps of late skew at SS and 31.7 ps at FF, a
+mean of 306.3 ps at SS, 28.5 ps (74.0 ps) inside its widest gated leaf, and
+92 clock nets with sinks routed over the keep-out, where route-mc8 has
+none. The ungated flops now arrive 3.1 ps before the gated ones on average
+at SS (316.5 against 319.6 ps), against 18.5 ps in route-mc7. What is left
+comes from the register-file leaves, whose drivers are already SLVT
+``BUFx12``, the largest buffer that the late kit keeps, and from the
+accumulator gates' buffers, already RVT. At FF that leaves 31.2 ps, which
+the flavours cannot take further. The SRAMs lead their drivers by 10.6 to
+33.0 ps at SS and 3.9 to 19.4 ps at FF (``make check-sram-window``).
 
 Hold margins
 ------------
@@ -646,6 +671,14 @@ first close was built again from that commit. The die and the matrix count
 did not change. Any later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit names it.
 
+Release 1.3 changed the RTL once more, at commit b12be7e, for the reason of
+that release: the block is handed over as a base for metal-only changes, and
+software must be able to read which metal revision it is talking to. The
+ring node gained the read-only REVISION register at address 0x03 (Interface,
+Ring registers), whose bits come from pairs of tie cells in
+``mxe_revision``. Nothing else in the RTL changed, and the testbench changed
+by additions only (see the run record of release 1.3).
+
 Sign-off
 --------
 
@@ -672,8 +705,419 @@ SLVT ``XOR2`` and ``XNOR2`` cells, and raises wire capacitance by 12% on M1 to
 M3 and 8% on M4 to M7, in the extraction rules and in the flow's layer
 values. The ECO works on the frozen routed database and only swaps, resizes
 and buffers, so that no banned instance remains and at most 5% of instances
-change, with SRAMs, pins, outline and keep-out unchanged. ``mxe_eco`` has the
+change, with SRAMs, pins, outline, keep-out and every spare cell unchanged.
+The ECO layout is the tape-out database, so it is the base of any later
+metal-only change. ``mxe_eco`` has the
 same limits and a ``[frozen]`` table against the first close.
+
+Spare cells
+-----------
+
+The block is handed to chip integration as a base for metal-only changes,
+so its layout carries spare cells that a later revision can wire into the
+logic without new base layers. The spares are planned for changes in
+general, because a change that the spares cannot serve cannot be made in
+metal.
+
+The rule is that every point of the standard-cell area lies within 30 um,
+counted along x plus y, of the centre of a spare group. A change then takes
+a signal out to a spare and back over at most 60 um of wire. Measured on the
+ECO layout with the late kit at SS (Design review, S1), one 1x spare gate in
+series at that distance adds about 100 ps: its own delay of about 45 ps, its
+drive of about 6.4 ps/fF into some 10 fF of wire, and the load that the
+tap adds to the driver it joins. The group's ``BUFx4`` used as a repeater
+over the same distance adds about 90 ps. That fits the paths of the issue,
+load, fill, coefficient and ring units, the SRAM inputs and the clock gate
+enables, which keep at least 100 ps of setup slack, but not the lanes'
+result and product paths, where 252 of 632 registers have less than 80 ps.
+A change there must keep the spare off the critical path, for example by a
+changed constant or a term on an early input, or it needs slack taken from
+elsewhere. Most of the cost is the gate's own delay and not the wire, so a
+denser rule would gain little, and it would put more cells into the busy
+middle band.
+
+``scripts/spare_plan.py`` applies the rule to the floorplan data. It lays a
+30 um lattice over the core, puts a group at the standard-cell point nearest
+the centre of each lattice square that is at least a quarter standard-cell
+area (42 groups), and then adds groups where points are still uncovered,
+each at the uncovered point that covers the most others (9 more, in the pin
+channels between the SRAMs and along the west edge). A ring group near the
+ring pins adds flops on ``ring_clk``.
+
+Spare flops go only where the block's registers and the clock tree's leaves
+are: the 35 groups in the middle band between the SRAM rows and in the
+coefficient channel. A flop hung far from every leaf of the tree arrives
+late, and in a trial with flops in all groups the tree builder reached out to
+the pin channels and die corners for them, which added a level to the tree
+and about 72 ps of insertion delay to every flop at SS. A new register
+belongs beside the logic that it extends, which is in the band or the
+channel, so the other groups carry gates and tie cells only. Every point of
+the standard-cell area is still within 82 um of a spare flop. The plan is committed as
+``flow/spares.csv``, and ``make check-spare-plan`` holds it to the
+generator. The groups cover every unit: in the routed layout the largest
+distance from a unit's named cells to the nearest group centre is under
+30 um for the register file, the lanes, the accumulators and the issue,
+fill, load and coefficient units, 16.1 um for the ring node and 15.0 um for
+the crossings.
+
+Each group holds 15 gates and tie cells, and two flops where registers are,
+all RVT like most of the block's logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - each group
+     - use
+   * - ``inv1``, ``inv3``
+     - ``INVx1``, ``INVx3``
+     - 1, 1
+     - inversions, and a stronger inverter for a longer wire
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - repeaters and hold delay for a new path
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any two-input function with the inverters
+   * - ``ao21``, ``oa21``, ``ao22``
+     - ``AO21x1``, ``OA21x2``, ``AO22x1``
+     - 1, 1, 1
+     - an added term in a decode, a load enable or a read multiplexer bit
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - comparisons and a changed polarity
+   * - ``flop``
+     - ``SDFHx1`` on ``clk``
+     - 2, in the 35 groups of the band and the channel
+     - a new register bit in the main domain
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - a changed constant
+
+The ring group adds four ``SDFHx1`` flops on ``ring_clk`` (``ring_flop``),
+for a new register or status bit on the ring side. The 52 groups hold 854
+spares, and each group also has a tie-low cell that holds the inputs of its
+spares. None of these cells is barred by the late kit (Kit update), so the
+ECO leaves them as they are.
+
+The spares are built by ``flow/spares.tcl`` after the first global
+placement. Every input of a spare gate is held at its group's tie-low cell,
+and every output is left open, so a change only breaks the one input
+connection that it needs and joins the output. The spare flops are scan
+flops with D held low and SE on the scan enable, so they join the scan
+chains as any flop does, and a flop that a later change uses is already
+clocked and tested. They are taken off their clock while the tree is built
+and then hung on the leaf of their clock's tree, above no clock gate, whose
+nearest pin is closest, so that they cannot widen the tree. The flops are
+not held untouched in the first close, because the tree and the repairs
+must be free to work on them, while the gates and tie cells are. The ECO
+holds the flops untouched too. Every spare is fixed on a free site within
+12 um of its group centre, found by querying the rows, and none stands in
+the keep-out.
+
+The revision register's 16 tie cells (Interface, Ring registers) are also
+kept through synthesis and layout, in eight tie-high and tie-low pairs that
+abut in one row beside the ring group. A metal change sets a REVISION bit by
+moving the bit's net from one cell of its pair to the other.
+
+``make check-spares`` and ``make check-eco-spares`` hold the first close and
+the ECO to the plan: the count of each kind in each group, the distance to
+the centre, held inputs and open outputs, the flops' clock, scan enable and
+chain, and the revision pairs and the value that they give.
+
+Example changes
+~~~~~~~~~~~~~~~
+
+The three changes below are worked out on the placed layout of release 1.3,
+with the spare flops in the band and the channel. Each gives the RTL change,
+the cells that it maps to, the spares that it takes from the nearest groups
+that hold them, and the pins where it joins the netlist. Distances are
+between cell centres, counted along x plus y in the placed DEF. Slacks are
+estimated at SS on the placed layout, with wires estimated from placement
+and ideal clocks, and show the margin rather than a sign-off figure.
+
+Names from synthesis, such as ``_44119_`` or ``_12679_``, stay as long as the
+netlist does. Buffers that placement adds (``rebufferN`` and their nets
+``netN``) are named anew in every layout run, so look up the reset and
+repeater nets again in the layout that you change.
+
+The spare flop, ``SDFHx1``, has no reset and gives QN only. A register built
+from it takes its reset from a NAND2 on the domain's synchronized reset,
+which is the synchronous form that the RTL's registers use, and holds its
+value through an AO22 and an inverter. A flop that stores the complement of
+its bit has the bit itself on QN. That QN net also goes on to the SI of the
+next flop in the chain, and it keeps that connection, so the scan chains do
+not change. An OR of two signals is an AO21 with both A inputs on one net,
+and an AND is an OA21 whose A2 stays on the group's tie-low net.
+
+The first example adds STATUS bit 4, ``drain_wait``. It is set while a COMMIT
+is in DEC and the other coefficient buffer is still draining or an earlier
+COMMIT has not reached write-back, and only ``rst_n`` clears it. It
+tells software that the quantizer drains more slowly than the encoder fills
+the buffers. In the RTL, ``mxe_issue`` sets ``sticky[3]`` with
+``dec_valid && commit_wait``, and ``sticky``, ``main_holding``,
+``ring_sticky`` and ``status_sticky`` widen to four bits in ``mxe``,
+``mxe_cdc_status`` and ``mxe_ring``. The STATUS read value becomes
+``{3'd0, status_sticky[3], configured, status_sticky[2:0]}``, and the
+interface names bit 4 (Interface, Ring registers). The bit takes the path of
+the other three sticky bits: a sticky flop in the main domain, a holding
+flop that loads while the handshake is idle, a ring-side flop that takes the
+held copy on ``ring_capture``, and a term in the read multiplexer. It maps to
+three flops and 14 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - group
+     - function
+     - joins the netlist at
+     - um
+   * - ``spare_g14_nor2_0``
+     - g14
+     - ``commit_wait``
+     - ``_11373_`` (not COMMIT, from ``_42823_``) and ``_40100_`` (no drain
+       and no COMMIT in flight, from ``_70370_``)
+     - 27.5, 14.2
+   * - ``spare_g14_ao21_0``
+     - g14
+     - sets the bit on ``dec_valid`` and ``commit_wait``
+     - ``_11356_`` (``dec_valid``, from ``_42806_``)
+     - 33.2
+   * - ``spare_g14_nand2_0``
+     - g14
+     - clears the bit on the synchronized ``rst_n``
+     - a buffer of the main reset beside the group (``net2268``)
+     - 0.7
+   * - ``spare_g14_flop_1``
+     - g14
+     - sticky bit, stores its complement, QN is the bit
+     - 
+     - 
+   * - ``spare_g14_buf4_0``
+     - g14
+     - drives the bit to the crossing
+     - 
+     - 172 to its loads
+   * - ``spare_g09_flop_1``
+     - g09
+     - holding register, QN is its complement
+     - 
+     - 32 to 39 to its gates
+   * - ``spare_ring_inv1_0``
+     - ring
+     - holding register value
+     - 
+     - 
+   * - ``spare_ring_ao22_0``
+     - ring
+     - loads the holding register on ``main_start``
+     - ``_12679_`` (``main_start``, from ``_44120_``) and ``_12680_`` (its
+       inverse, from ``_44121_``)
+     - 12.0, 12.2
+   * - ``spare_ring_xnor2_0``
+     - ring
+     - sticky bit differs from the holding register
+     - 
+     - 
+   * - ``spare_g00_ao21_0``
+     - g00
+     - adds the difference to the send condition
+     - ``_09467_`` (QN of ``main_sent``), drives input C of ``_44119_``
+     - 16.0, 16.3
+   * - ``spare_g00_inv3_0``
+     - g00
+     - inverse of ``ring_capture``
+     - ``_12665_`` (``ring_capture``, from ``_44106_``)
+     - 14.7
+   * - ``spare_ring_ring_flop_0``
+     - ring
+     - ring-side register on ``ring_clk``, stores its complement, QN is the
+       bit
+     - 
+     - 
+   * - ``spare_g00_inv1_0``
+     - g00
+     - inverse of the ring-side bit
+     - 
+     - 
+   * - ``spare_g00_ao22_0``
+     - g00
+     - takes the holding register's QN on ``ring_capture``
+     - ``_12665_``
+     - 17.9, 31.7 from the holding flop
+   * - ``spare_g00_nand2_0``
+     - g00
+     - STATUS read at the data byte
+     - ``_12578_`` (read strobe, from ``_44027_``) and ``_12584_`` (address
+       0x02, from ``_44033_``)
+     - 10.8, 12.2
+   * - ``spare_g00_nor2_0``
+     - g00
+     - read term with the ring-side bit
+     - 
+     - 
+   * - ``spare_ring_ao21_0``
+     - ring
+     - adds the term to bit 4 of the read value, gated by the ring reset
+     - ``net2322`` (ring reset buffer) and ``_12636_`` (from ``_44080_``),
+       drives input A1 of ``_44081_``
+     - 13.2, 17.9, 18.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - uses
+     - holds
+   * - g14
+     - 1 ``flop``, 1 ``nand2``, 1 ``nor2``, 1 ``ao21``, 1 ``buf4``
+     - 2, 2, 2, 1, 1
+   * - g09
+     - 1 ``flop``
+     - 2
+   * - ring
+     - 1 ``ring_flop``, 1 ``inv1``, 1 ``ao22``, 1 ``ao21``, 1 ``xnor2``
+     - 4, 1, 1, 1, 1
+   * - g00
+     - 1 ``inv1``, 1 ``inv3``, 1 ``ao22``, 1 ``ao21``, 1 ``nand2``,
+       1 ``nor2``
+     - 1, 1, 1, 1, 2, 2
+
+Two existing pins move: input C of ``_44119_`` from ``_09467_`` to the AO21
+in g00, and input A1 of ``_44081_`` from ``_12636_`` to the AO21 in the ring
+group. Every other connection taps an existing net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack before (ps)
+     - slack after (ps)
+   * - event to the sticky flop
+     - 
+     - 566
+   * - sticky flop through ``_44119_`` and ``main_start`` to the holding flop
+     - 603
+     - 230
+   * - worst path into the holding flop
+     - 
+     - 176
+   * - holding flop to the ring-side flop, against the 1000 ps bound
+     - 
+     - 733
+   * - decode through ``_42831_``
+     - 130
+     - 123
+
+The event's taps in g14 are 14 to 33 um long, and the ``dec_valid`` tap is
+longer than 30 um because the event's nets lie 23 um apart. The 27 um tap on
+``_11373_`` loads an INVx1 and costs 7 ps on the decode path. The wire from
+g14 to the crossing is 172 um, the distance between the issue unit and the
+crossing, which the 30 um rule does not cover, and the group's BUFx4 drives
+it. The holding flop lies 47 um from the crossing because the groups around
+the crossing have no flops on ``clk``. The block's worst slack does not
+change, and no slew, load or fanout limit is broken. No connection needs a
+new port, and the max_delay between the two clocks covers the new crossing
+path without a new constraint. A sticky bit set by an event outside the
+block, or shown on a new output, cannot be made in metal, because it needs a
+new pin.
+
+The second example makes SAD with ``coef_imm`` set illegal, which keeps that
+encoding free for a later SAD against an immediate. In ``mxe_issue``,
+``dec_illegal`` gains ``|| (dec_sad && dec_op.coef_imm)``, and the interface
+lists the case (Interface, Illegal operations). The legal flag is formed by
+``_42831_`` (AND5x1, output ``_11381_``). Its inputs are the checks of the
+matrices read and the COMMIT count (A), the check of the matrix written
+(B), not ``opcode[4]`` straight from the QN of
+``dec_op[58]`` (C, ``_08437_``), not BFLY with span 3 (D) and not opcodes
+0x0D to 0x0F (E). The decode already forms SAD (``_42813_``, net ``_11363_``)
+and ``coef_imm`` (``_42818_``, net ``_11368_``). The new term goes into leg
+C, the earliest of the five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - group
+     - function
+     - joins the netlist at
+     - um
+   * - ``spare_g13_nand2_1``
+     - g13
+     - not SAD with ``coef_imm``
+     - ``_11363_`` and ``_11368_``
+     - 16.0, 23.7
+   * - ``spare_g13_oa21_0``
+     - g13
+     - ANDs it with leg C, A2 stays on ``spare_g13_low``
+     - ``_08437_``, drives input C of ``_42831_``
+     - 13.7, 16.4
+
+g13 holds two NAND2 and one OA21. The signal goes out 24 um and comes back
+16 um, inside the 60 um of the rule. Slack through leg C falls from 346 to
+168 ps, while the worst path through ``_42831_`` stays at 130 ps because the
+matrix checks arrive later. A check on ``op_data`` bits 4:0 cannot be added
+this way. Those bits are ignored and have no register, and carrying them
+through the skid buffer and DEC would take 15 flops and their multiplexers.
+
+The third example changes constants. ID has no register cells. The ID select
+``_44039_`` (AND3x1, address 0x00, net ``_12591_``) joins the read value of
+each bit that is 1 in 0x4D: input C of ``_44040_`` (bit 0), ``_44060_``
+(bit 2) and ``_44070_`` (bit 3), and input B2 of ``_44087_`` (bit 6). Bits 1,
+4, 5 and 7 have no ID term. A bit is cleared by moving its pin to a tie-low
+cell and set by adding an AO21. The REVISION bits come from the tie pairs
+beside the ring group. The tie-low cell of bit 0 (``g_bit[0].u_low``, net
+``_12585_``) drives input A1 of ``_44040_``, where the REVISION select
+``_12587_`` on A2 gates it into bit 0 of the read value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - RTL
+     - spare
+     - connection
+     - um
+   * - ID 0x4C
+     - ``BLOCK_ID`` 8'h4C
+     - ``spare_g00_tie_low_0``, or the ring group's tie-low net
+       ``spare_ring_low``
+     - input C of ``_44040_`` from ``_12591_`` to the tie-low cell
+     - 10.6, or 8.5
+   * - ID 0x4F
+     - ``BLOCK_ID`` 8'h4F
+     - ``spare_g00_ao21_0``
+     - A1 and A2 on ``_12591_``, B on ``_12605_`` from ``_44052_``, drives
+       input B2 of ``_44056_``
+     - 10.8, 11.9, 14.9
+   * - REVISION 0x11
+     - ``REVISION`` 8'h11
+     - none
+     - input A1 of ``_44040_`` from ``g_bit[0].u_low`` to ``g_bit[0].u_high``
+       (net ``_42594_``, open until then)
+     - 11.4, then 11.5
+
+These paths are on ``ring_clk`` and keep more than 9.4 ns of slack. Before a
+change goes to masks, prove the changed netlist equal to the changed RTL and
+time it on the routed layout (Sign-off).
+
+The examples and the review of the plan (Design review, S1 to S11) show
+where the spares run short. Near the ring node and the crossings there are
+only the ring group and g00, with no spare flop on ``clk``; the main side of
+a new crossing bit takes its flop from g09, 37 to 49 um away, and one new
+STATUS bit uses both groups' AO22 and AO21 cells, so a second one takes them
+from groups 41 to 46 um from the ring node. A change across a bus (a
+one-cycle delay on a 16-bit request, or a new 8-bit operand source) finds
+too few flops and AO22 cells within reach and cannot be made. A wire from
+one unit to another, such as the 172 um from the issue unit to the
+crossings in the first example, needs the group's ``BUFx4`` as a line
+driver. These limits stand in the layout of release 1.3.
 
 Risks
 -----

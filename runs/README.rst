@@ -221,6 +221,26 @@ decided something are beside this file.
      - 0
      - 22,394
      - 50,642
+   * - route-mc8
+     - 6effba5
+     - GDS, with spares and REVISION
+     - +37.3
+     - 0
+     - +8.4
+     - 172
+     - 0
+     - 22,247
+     - 48,667
+   * - eco-mc8
+     - 6effba5
+     - ECO on route-mc8, GDS
+     - +30.2
+     - 0
+     - +7.8
+     - not measured
+     - 0
+     - 22,246
+     - 48,667
 
 Records:
 
@@ -262,3 +282,8 @@ Records:
 - ``release_1_2.rst``: release 1.2 built by ``make signoff`` from a fresh
   clone, its times and verdicts, the ``--release`` runs, and its figures
   against the README.
+- ``route_mc8.rst``: the spare cells in the placement, the split of clock
+  nets at the keep-out and the balance of the clock leaves with their
+  trials, and run route-mc8 with its sign-off runs signoff-mc8 and eco-mc8
+  against route-mc7, the worst paths, the workload power by group and the
+  spares by kind.

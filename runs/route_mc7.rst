@@ -301,10 +301,12 @@ compare against it are those of the release build.
    * - workload power, sign-off (mW)
      - 142.16
      - 142.44
-   * - clock network / hold buffers in sign-off's cell power (mW), from
-       ``scripts/power_share.py`` on its instance table
-     - 3.18 / 0.23 of 64.15
-     - 3.42 / 0.20 of 64.44
+   * - clock network / hold buffers / standard cells in all (mW), from
+       ``scripts/power_share.py`` on sign-off's instance table (corrected
+       in release 1.3; this row first gave the instance table's total,
+       which includes the SRAMs, as the cells' power)
+     - 3.18 / 0.23 / not split
+     - 3.42 / 0.20 / 13.13
    * - standard cells after routing (taps, fill, decaps aside)
      - 50,642
      - 48,884
@@ -330,13 +332,19 @@ compare against it are those of the release build.
 Setup gained 28.5 ps at sign-off, from the 25 ps setup margin and a
 narrower tree. Hold buffers halved, mostly on scan paths: the order now
 keeps 8,454 of 9,597 hops on one tree leaf (3,888 in trial a2). Workload
-power did not fall (142.16 to 142.44 mW). In sign-off's cell power the clock network
-rose by 0.24 mW, because the tree came out with 1,312 ``BUFx6f`` and 945
-``BUFx4`` where route-mc6f had 1,096 of each, the hold buffers fell by
-0.03 mW and the other cells rose by 0.07 mW. The clock network's share of
-the standard cells' power went from 5.0% to 5.3%, the hold buffers' from
-0.4% to 0.3%. The SRAMs, whose power is the stated estimate, make up the
-rest of the workload power.
+power did not fall (142.16 to 142.44 mW). The clock network rose by
+0.24 mW, because the tree came out with 1,312 ``BUFx6f`` and 945 ``BUFx4``
+where route-mc6f had 1,096 of each, the hold buffers fell by 0.03 mW and the
+other cells rose by 0.07 mW. The workload power of route-mc7 splits as
+follows (corrected in release 1.3, from ``scripts/power_share.py`` on the
+instance table and the report of signoff-mc7): the 18 SRAM instances 51.31
+mW on their typical models, the assumed SRAM power that sign-off adds on top
+of them 78.00 mW, the clock network 3.42 mW, the hold buffers 0.20 mW and
+the other standard cells 9.50 mW, 142.44 mW in all. The standard cells draw
+13.13 mW, of which the clock network is 26.1% and the hold buffers 1.6%.
+This record first gave 64.44 mW, the instance table's total with the SRAMs
+in it, as the standard cells' power, and so put the clock network at 5.3% of
+it.
 
 Worst paths of sign-off, from the timing reports of both modes (the
 functional and shift modes gave the same hold paths):
