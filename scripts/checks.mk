@@ -302,3 +302,32 @@ check-spares-case:
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/truncated.def,$(SPARES_CASE_DIR)/truncated.log,$(SPARES_CASE)/expected_truncated_failures.txt)
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv --reference $(SPARES_CASE)/reference.def $(SPARES_CASE)/eco.def,$(SPARES_CASE_DIR)/reference.log,$(SPARES_CASE)/expected_reference_failures.txt)
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/ring_no_revision.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/revision.log,$(SPARES_CASE)/expected_revision_failures.txt)
+
+# The ring run against faults planted in the REVISION logic, which the sign-off draw of mutants
+# need not reach: the run must pass on the RTL and fail on each patched copy
+REVISION_CASE := tests/cases/revision_mutants
+REVISION_CASE_DIR := $(CHECKS_DIR)/revision_mutants
+REVISION_RUN := +test=ring +period_ns=1
+REVISION_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/mxe_tb.sv
+
+.PHONY: check-revision-mutants
+
+check-revision-mutants:
+	@rm -rf $(REVISION_CASE_DIR) && mkdir -p $(REVISION_CASE_DIR)
+	$(call run_check_simulation,$(REVISION_SOURCES),mxe_tb,,,$(REVISION_RUN),$(REVISION_CASE_DIR)/rtl.log)
+	@grep -q "^BENCH PASS" $(REVISION_CASE_DIR)/rtl.log || { echo "$@: FAIL, the ring run does not pass on the RTL"; exit 1; }
+	@count=0; missed=0; for patch in $(REVISION_CASE)/*.patch; do \
+	  name=$$(basename $$patch .patch); folder=$(REVISION_CASE_DIR)/$$name; count=$$((count + 1)); \
+	  mkdir -p $$folder && cp --parents $(REVISION_SOURCES) $$folder/ && \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $$patch || \
+	    { echo "$@: FAIL, $$patch no longer applies to the RTL"; exit 1; }; \
+	  echo "$@: ring run with $$name.patch, log in $$folder/run.log"; \
+	  status=0; (cd $$folder && timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(REVISION_SOURCES),mxe_tb,1,$(CHECK_SIM_OPTIONS) \
+	    $(REVISION_RUN))) > $$folder/run.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "$@: FAIL, the run with $$name.patch timed out"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$folder/run.log; then \
+	    echo "$@: $$name.patch caught: $$(grep -m1 "ERROR" $$folder/run.log)"; \
+	  else echo "$@: FAIL, the ring run passes with $$name.patch"; missed=1; fi; \
+	done; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "$@: PASS, the ring run passes on the RTL and fails on each of the $$count faults"

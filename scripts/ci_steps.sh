@@ -33,6 +33,9 @@ run_step cases make check-cases
 # Run the testbench, coverage and mutants under sign-off
 run_step function make signoff-function
 
+# Show the ring run failing on faults planted in the REVISION logic
+run_step revision make check-revision-mutants
+
 # Lay out through placement with the flow's own checks
 run_step place make place
 
