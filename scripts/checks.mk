@@ -304,7 +304,8 @@ check-spares-case:
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/ring_no_revision.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/revision.log,$(SPARES_CASE)/expected_revision_failures.txt)
 
 # The ring run against faults planted in the REVISION logic, which the sign-off draw of mutants
-# need not reach: the run must pass on the RTL and fail on each patched copy
+# need not reach: the run must pass on the RTL and fail on each patched copy. Every run starts in
+# the project's root, where the bench reads its cases.
 REVISION_CASE := tests/cases/revision_mutants
 REVISION_CASE_DIR := $(CHECKS_DIR)/revision_mutants
 REVISION_RUN := +test=ring +period_ns=1
@@ -322,12 +323,15 @@ check-revision-mutants:
 	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $$patch || \
 	    { echo "$@: FAIL, $$patch no longer applies to the RTL"; exit 1; }; \
 	  echo "$@: ring run with $$name.patch, log in $$folder/run.log"; \
-	  status=0; (cd $$folder && timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(REVISION_SOURCES),mxe_tb,1,$(CHECK_SIM_OPTIONS) \
-	    $(REVISION_RUN))) > $$folder/run.log 2>&1 || status=$$?; \
+	  status=0; timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(addprefix $$folder/,$(REVISION_SOURCES)),mxe_tb,1,$(CHECK_SIM_OPTIONS) \
+	    $(REVISION_RUN)) > $$folder/run.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "$@: FAIL, the run with $$name.patch timed out"; exit 1; fi; \
-	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$folder/run.log; then \
-	    echo "$@: $$name.patch caught: $$(grep -m1 "ERROR" $$folder/run.log)"; \
-	  else echo "$@: FAIL, the ring run passes with $$name.patch"; missed=1; fi; \
+	  first=$$(grep -m1 "ERROR" $$folder/run.log); \
+	  if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $$folder/run.log; then \
+	    echo "$@: FAIL, the ring run passes with $$name.patch"; missed=1; \
+	  elif ! echo "$$first" | grep -qiE "ring|revision"; then \
+	    echo "$@: FAIL, the run with $$name.patch failed on something else: $$first"; missed=1; \
+	  else echo "$@: $$name.patch caught: $$first"; fi; \
 	done; \
 	if [ $$missed -ne 0 ]; then exit 1; fi; \
 	echo "$@: PASS, the ring run passes on the RTL and fails on each of the $$count faults"
