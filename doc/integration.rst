@@ -474,6 +474,14 @@ scan flops on ``clk``. The ring group near the ring pins adds four scan
 flops on ``ring_clk``. The Specification (Spare cells) gives the rule, the
 kinds and three worked changes.
 
+.. image:: images/mxe_spares.png
+   :alt: spare groups of run route-mc8
+
+The picture shows the spare groups of run route-mc8: gates and tie cells in
+green, spare flops in orange, the REVISION tie pairs in violet beside the
+ring group near the south edge, the SRAMs as outlines and the keep-out in
+red.
+
 .. list-table::
    :header-rows: 1
 

@@ -326,8 +326,10 @@ floorplan.
 
 After the clock trees, the scan reorder and hold repair, run route-mc6f has
 44,408 standard cells placed and 50,624 routed (taps, fill and decaps
-aside), 3,922 of them hold buffers. The planned size of about 50,000 cells
-at ``MATRIX_COUNT`` = 6 holds.
+aside), 3,922 of them hold buffers. Run route-mc8 of release 1.3, with the
+spare cells, has 45,359 placed and 48,667 routed, 906 of them spares and
+their holders and 1,240 hold buffers. The planned size of about 50,000
+cells at ``MATRIX_COUNT`` = 6 holds.
 
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
 core of at least 172 um. The SRAM inputs need 50 ps of hold at every corner
