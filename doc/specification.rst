@@ -754,9 +754,10 @@ the pin channels and die corners for them, which added a level to the tree
 and about 72 ps of insertion delay to every flop at SS. A new register
 belongs beside the logic that it extends, which is in the band or the
 channel, so the other groups carry gates and tie cells only. Every point of
-the standard-cell area is still within 82 um of a spare flop. The plan is committed as
-``flow/spares.csv``, and ``make check-spare-plan`` holds it to the
-generator. The groups cover every unit: in the routed layout the largest
+the standard-cell area is still within 82 um of a spare flop.
+
+The plan is committed as ``flow/spares.csv``, and ``make check-spare-plan``
+holds it to the generator. The groups cover every unit: in the routed layout the largest
 distance from a unit's named cells to the nearest group centre is under
 30 um for the register file, the lanes, the accumulators and the issue,
 fill, load and coefficient units, 16.1 um for the ring node and 15.0 um for
