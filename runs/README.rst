@@ -241,6 +241,16 @@ decided something are beside this file.
      - 0
      - 22,246
      - 48,667
+   * - release-1.3
+     - d48fd32
+     - GDS, ECO and both sign-off runs, from a fresh clone
+     - +37.3
+     - 0
+     - +8.4
+     - 172
+     - 0
+     - 22,247
+     - 48,667
 
 Records:
 
@@ -287,3 +297,6 @@ Records:
   trials, and run route-mc8 with its sign-off runs signoff-mc8 and eco-mc8
   against route-mc7, the worst paths, the workload power by group and the
   spares by kind.
+- ``release_1_3.rst``: release 1.3 built by ``make signoff`` from a fresh
+  clone, its times and verdicts, the ``--release`` runs, the RTL change and
+  the testbench's additions, and its figures against the README.
