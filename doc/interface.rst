@@ -535,11 +535,11 @@ are lost.
      - read
      - 0x00
      - bit 0 ``illegal``, bit 1 ``unfilled``, bit 2 ``fill_cut``, bit 3
-       ``configured``; bits 7:4 read 0
+       ``configured``, bit 4 ``drain_wait``; bits 7:5 read 0
    * - 0x03
      - REVISION
      - read
-     - 0x10
+     - 0x11
      - bits 7:4: base-layer revision; bits 3:0: metal revision
 
 CONFIG is held in the ring domain and copied to a shadow in the main domain
@@ -550,13 +550,44 @@ It is 0 from the main domain's reset until a complete transfer has arrived,
 and the ring side sends CONFIG whenever it reads 0, so a main reset of any
 width is followed by a transfer. A ring reset alone sends nothing while
 ``configured`` is 1, so the shadow keeps the written value.
-STATUS bits 2:0 are copies of sticky bits in the main domain, which only
-``rst_n`` clears, and reach the register within 12 ``ring_clk`` cycles.
+STATUS bits 2:0 and bit 4 are copies of sticky bits in the main domain, which
+only ``rst_n`` clears, and reach the register within 12 ``ring_clk`` cycles.
+
+``drain_wait`` is set in every ``clk`` cycle in which a legal COMMIT is in
+decode and waits because the drain is busy or an earlier COMMIT has not
+finished write-back (the commit cause in Timing and throughput). It tells
+software that the quantizer takes coefficient rows more slowly than the
+engine fills the buffers, so the encoder's throughput is set by
+``coef_ready`` and not by the engine. An illegal COMMIT and a COMMIT that
+goes through without waiting leave it unchanged. Where requests meet, the
+register shows the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - STATUS shows
+   * - ``drain_wait`` set in the same ``clk`` cycle as another sticky bit
+     - both bits together, from one transfer
+   * - a sticky bit set while a transfer is in flight
+     - the old value until that transfer is taken, then the new value from
+       the next transfer, still within 12 ``ring_clk`` cycles of the set
+   * - a STATUS read in those 12 cycles
+     - the old value or the new one; bits set in one ``clk`` cycle always
+       show together
+   * - ``rst_n`` while a COMMIT waits
+     - ``drain_wait`` may be set by a wait at F1 or F2 and is cleared from
+       F3 with the other sticky bits; the COMMIT is discarded, and STATUS
+       reads 0 in bits 2:0 and 4 within 12 ``ring_clk`` cycles of R3
+   * - ``ring_rst_n`` alone
+     - no change: the ring side keeps its copy, a transfer cut by the reset
+       is taken again once the reset ends, and the main domain keeps its
+       sticky bits
 
 REVISION tells software which layout it is talking to. Its value comes from
 tie cells, so it holds from the first frame that the node takes after
-``ring_rst_n`` and does not depend on either reset. It reads 0x10 in this
-release: base-layer revision 1, metal revision 0. A change made in metal
+``ring_rst_n`` and does not depend on either reset. It reads 0x11 in this
+release: base-layer revision 1, metal revision 1. A change made in metal
 alone raises the metal revision, and a new set of base layers raises the
 base-layer revision and sets the metal revision back to 0.
 

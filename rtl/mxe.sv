@@ -68,7 +68,7 @@ module mxe #(
   logic [7:0]              wb_store_row;
   logic                    wb_commit;
   logic [8:0]              wb_commit_count;
-  logic [2:0]              sticky;
+  logic [3:0]              sticky;
   logic [MATRIX_COUNT-1:0] aln_read_a_matrix;
   logic [7:0]              aln_read_a_row;
   logic [7:0]              aln_read_a_column;
@@ -390,7 +390,7 @@ module mxe #(
   // Connect the ring node and the clock domain crossings
   logic [3:0] ring_cost_shift;
   logic       ring_config_write;
-  logic [2:0] ring_sticky;
+  logic [3:0] ring_sticky;
   logic       configured;
   logic       ring_configured;
 

@@ -5,14 +5,14 @@ module mxe_cdc_status (
   input  logic       rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
-  input  logic [2:0] sticky,
-  output logic [2:0] ring_sticky
+  input  logic [3:0] sticky,
+  output logic [3:0] ring_sticky
 );
 
   logic       main_request;
   logic       main_acknowledge;
   logic       main_sent;
-  logic [2:0] main_holding;
+  logic [3:0] main_holding;
   logic       ring_request;
   logic       ring_acknowledge;
 

@@ -34,8 +34,8 @@ module mxe_issue
   output logic                    wb_commit,
   output logic [8:0]              wb_commit_count,
 
-  // Sticky status: illegal, unfilled, fill_cut
-  output logic [2:0]              sticky,
+  // Sticky status: illegal, unfilled, fill_cut, drain_wait
+  output logic [3:0]              sticky,
 
   // Register file read in ALN
   output logic [MATRIX_COUNT-1:0] aln_read_a_matrix,
@@ -274,12 +274,14 @@ module mxe_issue
   assign dec_ref_half = dec_op.ref_half;
   assign swap = dec_issue && dec_swap;
 
-  // Collect the sticky status bits
+  // Collect the sticky status bits. drain_wait is set while a legal COMMIT waits in decode
+  // for the drain or an earlier COMMIT, the commit cause of dec_hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sticky <= 3'b000;
+      sticky <= 4'b0000;
     end else begin
-      sticky <= sticky | {fill_cut, dec_ref_req && !read_filled, dec_valid && dec_illegal};
+      sticky <= sticky | {dec_legal && commit_wait, fill_cut, dec_ref_req && !read_filled,
+                          dec_valid && dec_illegal};
     end
   end
 

@@ -9,7 +9,7 @@ module mxe_ring (
   output logic [7:0] ring_out_data,
   output logic [3:0] cost_shift,
   output logic       config_write,
-  input  logic [2:0] status_sticky,
+  input  logic [3:0] status_sticky,
   input  logic       configured
 );
 
@@ -19,8 +19,8 @@ module mxe_ring (
   localparam logic [6:0] ADDRESS_REVISION = 7'h03;
   localparam logic [7:0] BLOCK_ID = 8'h4D;
 
-  // Revision: base layers 1, metal 0, from tie cells that a metal change can swap
-  localparam logic [7:0] REVISION = 8'h10;
+  // Revision: base layers 1, metal 1, from tie cells that a metal change can swap
+  localparam logic [7:0] REVISION = 8'h11;
 
   // Frame position within a valid run
   logic       armed;
@@ -48,7 +48,7 @@ module mxe_ring (
     case (command_address)
       ADDRESS_ID:     read_value = BLOCK_ID;
       ADDRESS_CONFIG: read_value = {4'd0, cost_shift};
-      ADDRESS_STATUS: read_value = {4'd0, configured, status_sticky};
+      ADDRESS_STATUS: read_value = {3'd0, status_sticky[3], configured, status_sticky[2:0]};
       ADDRESS_REVISION: read_value = revision;
       default:        read_value = 8'd0;
     endcase
