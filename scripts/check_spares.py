@@ -12,6 +12,7 @@ REVISION_REACH_UM = 15.0
 REVISION_BITS = 8
 REVISION_LINE = re.compile(r"^\s*localparam\s+logic\s*\[7:0\]\s*REVISION\s*=\s*8'h([0-9a-fA-F]{1,2})\s*;")
 PLAN_COLUMNS = ["group", "x_um", "y_um", "kind", "master", "count"]
+USED_COLUMNS = ["spare", "group", "kind", "function"]
 HOLDER_MASTER = "TIELOx1_ASAP7_75t_R"
 REVISION_MASTERS = {"u_high": "TIEHIx1_ASAP7_75t_R", "u_low": "TIELOx1_ASAP7_75t_R"}
 LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -70,6 +71,19 @@ class Report:
     def verdict(self, name, before, detail):
         if self.failures == before:
             print(f"check_spares: PASS, {name}: {detail}", flush=True)
+
+
+class Tally(Report):
+    def __init__(self):
+        super().__init__()
+        self.messages = []
+
+    def fail(self, what):
+        self.failures += 1
+        self.messages.append(what)
+
+    def note(self, what):
+        pass
 
 
 def um(value):
@@ -152,6 +166,46 @@ def read_revision(path):
     if len(lines) > 1 or not match:
         raise InputError(f"{path}: the REVISION line '{lines[0].strip()}' is not read as one 8-bit hex value")
     return int(match.group(1), 16)
+
+
+def read_used(path, spares):
+    # Read the spares that a metal change connects, collecting every bad row
+    if not os.path.isfile(path):
+        raise InputError(f"the used list {path} does not exist")
+    used = {}
+    problems = []
+    header = False
+    with open(path, newline="") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = [field.strip() for field in next(csv.reader([text]))]
+            where = f"{path} line {number}"
+            if not header:
+                if fields != USED_COLUMNS:
+                    raise InputError(f"{where}: the header is '{text}', not '{','.join(USED_COLUMNS)}'")
+                header = True
+                continue
+            if len(fields) != len(USED_COLUMNS) or not all(fields):
+                problems.append(f"{where}: not four filled fields ({','.join(USED_COLUMNS)}): '{text}'")
+                continue
+            name, group, kind, _ = fields
+            if name not in spares:
+                problems.append(f"{where}: {name} is not a spare of the plan")
+                continue
+            planned_group, planned_kind, _ = spares[name]
+            if (group, kind) != (planned_group, planned_kind):
+                problems.append(f"{where}: {name} is listed as {kind} of group {group}, the plan has it as "
+                                f"{planned_kind} of group {planned_group}")
+                continue
+            if name in used:
+                problems.append(f"{where}: {name} is listed a second time")
+                continue
+            used[name] = tuple(fields[1:])
+    if not header:
+        raise InputError(f"{path} has no header line")
+    return used, problems
 
 
 def read_lefs(folder):
@@ -526,12 +580,14 @@ def check_scan_in(netlist, flop):
     return None, (f"port {pin}" if owner == "PIN" else owner)
 
 
-def check_scan_out(netlist, flop):
-    # Every load of QN, through scan buffers, is an SI pin or a scan_out port
+def check_scan_out(netlist, flop, used=False):
+    # Every load of QN, through scan buffers, is an SI pin or a scan_out port. A used flop may also drive
+    # functional loads, which are returned.
     start = netlist.net_of(flop, "QN")
     if start is None:
-        return "QN is open, so the flop is in no scan chain", []
+        return "QN is open, so the flop is in no scan chain", [], []
     ends = []
+    functional = []
     nets = [start]
     seen = set()
     while nets:
@@ -541,24 +597,31 @@ def check_scan_out(netlist, flop):
         seen.add(net)
         loads = netlist.loads(net)
         if not loads:
-            return f"QN reaches net {net}, which has no load, so the flop ends no scan path", []
+            return f"QN reaches net {net}, which has no load, so the flop ends no scan path", [], []
         for owner, pin in loads:
             if owner == "PIN":
-                if not pin.startswith("scan_out"):
-                    return f"QN reaches port {pin}, not a scan_out port", []
-                ends.append(f"port {pin}")
+                if pin.startswith("scan_out"):
+                    ends.append(f"port {pin}")
+                elif used:
+                    functional.append((owner, pin))
+                else:
+                    return f"QN reaches port {pin}, not a scan_out port", [], []
             elif SCAN_FLOP.match(netlist.master(owner)) and pin == "SI":
                 ends.append(owner)
             elif scan_buffer(netlist, owner):
                 output = netlist.net_of(owner, netlist.single_output(owner))
                 if output is None:
-                    return f"QN reaches {owner} ({netlist.master(owner)}), whose output is open", []
+                    return f"QN reaches {owner} ({netlist.master(owner)}), whose output is open", [], []
                 nets.append(output)
+            elif used:
+                functional.append((owner, pin))
             else:
-                return f"QN drives a functional load, {owner}/{pin} ({netlist.master(owner)}), on net {net}", []
+                return f"QN drives a functional load, {owner}/{pin} ({netlist.master(owner)}), on net {net}", [], []
         if len(seen) > TRACE_LIMIT:
-            return f"QN fans out through more than {TRACE_LIMIT} scan buffers", []
-    return None, ends
+            return f"QN fans out through more than {TRACE_LIMIT} scan buffers", [], []
+    if used and not ends:
+        return "QN no longer reaches a scan flop or a scan_out port, so the flop has left its chain", [], []
+    return None, ends, functional
 
 
 # Checks
@@ -664,10 +727,11 @@ def check_place(report, layout, netlist, groups, spares, keepout):
                                     f"group's centre (reach {REACH_UM:g} um), none in the keep-out")
 
 
-def check_connect(report, netlist, groups, spares):
+def check_connect(report, netlist, groups, spares, used=None):
     before = report.failures
     layout = netlist.layout
     other_ties = []
+    faulted = set()
     chain_starts = chain_ends = flops = 0
 
     # Holders on their groups' low nets
@@ -682,53 +746,70 @@ def check_connect(report, netlist, groups, spares):
     for name, (group, kind, _) in sorted(spares.items()):
         if name not in layout.components:
             continue
+        listed = used is not None and name in used
+        spare_before = report.failures
 
-        # Outputs open on gates and ties
-        if kind in GATE_KINDS + TIE_KINDS:
+        # Check open outputs and held inputs, except on used spares
+        problems = []
+        if not listed and kind in GATE_KINDS + TIE_KINDS:
             for pin in netlist.signal_pins(name, "OUTPUT"):
                 driven = netlist.open_output(name, pin)
                 if driven:
-                    report.fail(f"connect: {name} output {pin} is not open, it drives {driven}")
-        if kind in TIE_KINDS:
-            continue
-
-        # Inputs held by a tie cell
-        held = netlist.signal_pins(name, "INPUT") if kind in GATE_KINDS else ["D"]
-        for pin in held:
-            tie, problem = netlist.tie_driver(netlist.net_of(name, pin))
-            if problem:
-                report.fail(f"connect: {name} input {pin} is {problem}" if problem == "open" else
-                            f"connect: {name} input {pin} is not held, it is {problem}")
-            elif tie != f"spare_{group}_hold":
-                other_ties.append(f"{name}/{pin} by {tie}")
-        if kind in GATE_KINDS:
-            continue
+                    problems.append((pin, f"output {pin} is not open, it drives {driven}"))
+        if not listed and kind not in TIE_KINDS:
+            for pin in held_inputs(netlist, name, kind):
+                tie, problem = netlist.tie_driver(netlist.net_of(name, pin))
+                if problem:
+                    problems.append((pin, f"input {pin} is {problem}" if problem == "open" else
+                                          f"input {pin} is not held, it is {problem}"))
+                elif tie != f"spare_{group}_hold":
+                    other_ties.append(f"{name}/{pin} by {tie}")
+        if used is None:
+            for _, problem in problems:
+                report.fail(f"connect: {name} {problem}")
+        elif problems:
+            report.fail(f"connect: {name} is not in the used list but is not held and open at "
+                        f"{', '.join(pin for pin, _ in problems)}")
+            for _, problem in problems:
+                report.note(f"connect:   {name} {problem}")
 
         # Flops on their clock, scan enable and chain
-        flops += 1
-        problem = check_clock(netlist, name, FLOP_CLOCKS[kind])
-        if problem:
-            report.fail(f"connect: {name} {problem}")
-        problem = check_scan_enable(netlist, name)
-        if problem:
-            report.fail(f"connect: {name} {problem}")
-        problem, source = check_scan_in(netlist, name)
-        if problem:
-            report.fail(f"connect: {name} {problem}")
-        elif source.startswith("port "):
-            chain_starts += 1
-        problem, ends = check_scan_out(netlist, name)
-        if problem:
-            report.fail(f"connect: {name} {problem}")
-        elif any(end.startswith("port ") for end in ends):
-            chain_ends += 1
+        if kind in FLOP_CLOCKS:
+            flops += 1
+            problem = check_clock(netlist, name, FLOP_CLOCKS[kind])
+            if problem:
+                report.fail(f"connect: {name} {problem}")
+            problem = check_scan_enable(netlist, name)
+            if problem:
+                report.fail(f"connect: {name} {problem}")
+            problem, source = check_scan_in(netlist, name)
+            if problem:
+                report.fail(f"connect: {name} {problem}")
+            elif source.startswith("port "):
+                chain_starts += 1
+            problem, ends, _ = check_scan_out(netlist, name, used=listed)
+            if problem:
+                report.fail(f"connect: {name} {problem}")
+            elif any(end.startswith("port ") for end in ends):
+                chain_ends += 1
+        if report.failures > spare_before:
+            faulted.add(name)
 
     if other_ties:
         shown = ", ".join(other_ties[:5]) + (f" and {len(other_ties) - 5} more" if len(other_ties) > 5 else "")
         report.note(f"connect: {len(other_ties)} spare inputs held by a tie cell other than their group's holder: {shown}")
-    report.verdict("connect", before, f"inputs held and outputs open on every spare gate and tie cell, {flops} spare "
+    which = "every spare gate and tie cell" if used is None else "every unused spare gate and tie cell"
+    report.verdict("connect", before, f"inputs held and outputs open on {which}, {flops} spare "
                                       f"flops on their clock, scan enable and chain ({chain_starts} fed from a "
                                       f"scan_in port, {chain_ends} feeding a scan_out port)")
+    return faulted
+
+
+def held_inputs(netlist, name, kind):
+    # Inputs that the plan ties to the group's holder
+    if kind in TIE_KINDS:
+        return []
+    return netlist.signal_pins(name, "INPUT") if kind in GATE_KINDS else ["D"]
 
 
 def next_scan_flops(netlist, net):
@@ -813,6 +894,7 @@ def check_chains(report, netlist, spares):
             shown.append(f"{len(found)} {kind} in {where} (positions {positions[0]} to {positions[-1]})")
     report.verdict("chain", before, f"{len(places)} flops traced in {count} chains from their scan_in ports, "
                                     f"spare flops in their clock's chains: {', '.join(shown) or 'none'}")
+    return places
 
 
 def held_cells(layout):
@@ -828,11 +910,15 @@ def cell_pins(layout, names):
     return pins
 
 
-def check_reference(report, layout, reference, path):
+def check_reference(report, netlist, reference, path, used=None, faulted=(), places=None):
     before = report.failures
+    layout = netlist.layout
     dbu = layout.dbu
     names = held_cells(layout) | held_cells(reference)
     pins, reference_pins = cell_pins(layout, names), cell_pins(reference, names)
+    reference_places = None
+    if used is not None:
+        reference_places = reference_chains(report, Netlist(reference, netlist.cells), path)
 
     def place(component, scale):
         if component["x"] is None:
@@ -859,16 +945,116 @@ def check_reference(report, layout, reference, path):
         if now["status"] != then["status"]:
             changes.append(f"status {then['status']} to {now['status']}")
 
-        # Nets on each pin
-        for pin in sorted(set(pins[name]) | set(reference_pins[name])):
+        # Compare the nets on each pin, leaving a used spare's held inputs and outputs, and the pins of a
+        # spare that the connect step failed under --used, which were reported there
+        joined = set()
+        if used is not None and name in used:
+            _, kind, _ = used[name]
+            joined = set(held_inputs(netlist, name, kind)) | set(netlist.signal_pins(name, "OUTPUT"))
+        compared = sorted(set(pins[name]) | set(reference_pins[name]))
+        if used is not None and name in faulted:
+            compared = []
+        for pin in compared:
             old, new = reference_pins[name].get(pin), pins[name].get(pin)
-            if old != new:
+            if old != new and pin not in joined:
                 changes.append(f"pin {pin} from {'no net' if old is None else 'net ' + old} "
                                f"to {'no net' if new is None else 'net ' + new}")
+
+        # Compare a used flop's chain and position
+        if reference_places is not None and name in used and used[name][1] in FLOP_CLOCKS:
+            old, new = reference_places.get(name), (places or {}).get(name)
+            if old != new:
+                changes.append(f"scan place {chain_place(old)} to {chain_place(new)}")
         if changes:
             report.fail(f"reference: {name} differs from the reference DEF in {', '.join(changes)}")
-    report.verdict("reference", before, f"{len(names)} spare cells, holders and revision tie cells with the master, "
-                                        f"place, status and pin nets that {path} gives them")
+    if used is not None:
+        skipped = f", and of the {len(faulted)} that failed the connect step" if faulted else ""
+        detail = (f"{len(names)} spare cells, holders and revision tie cells with the master, place, status and "
+                  f"pin nets that {path} gives them, apart from the joined pins of {len(used)} used spares{skipped}")
+    else:
+        detail = (f"{len(names)} spare cells, holders and revision tie cells with the master, "
+                  f"place, status and pin nets that {path} gives them")
+    report.verdict("reference", before, detail)
+
+
+def chain_place(place):
+    return "none" if place is None else f"chain {place[0]} position {place[1]}"
+
+
+def reference_chains(report, netlist, path):
+    # Trace the reference's chains without reporting each fault in them as the layout's
+    unknown = sorted({c["master"] for c in netlist.layout.components.values() if c["master"] not in netlist.cells})
+    if unknown:
+        report.fail(f"reference: {path} uses masters that the LEFs lack, so its chains can't be traced: "
+                    f"{', '.join(unknown[:8])}")
+        return {}
+    tally = Tally()
+    places, _ = walk_chains(tally, netlist)
+    if tally.failures:
+        report.fail(f"reference: the scan chains of {path} are not traced ({tally.messages[0]})")
+    return places
+
+
+def check_used(report, netlist, groups, used, path):
+    before = report.failures
+    layout = netlist.layout
+    dbu = layout.dbu
+    holders = {f"spare_{group}_hold" for group in groups}
+    rows = []
+    for name, (group, kind, _) in sorted(used.items()):
+        if name not in layout.components:
+            continue
+
+        # Require each held input on a driven net other than a holder's
+        problems = []
+        joined = []
+        for pin in held_inputs(netlist, name, kind):
+            net = netlist.net_of(name, pin)
+            drivers = netlist.drivers(net) if net else []
+            held = [owner for owner, _ in drivers if owner in holders]
+            if net is None:
+                problems.append(f"input {pin} is open")
+            elif net == f"spare_{group}_low" or held:
+                problems.append(f"input {pin} is still held on net {net}")
+            elif not drivers:
+                problems.append(f"input {pin} is on net {net}, which has no driver")
+            else:
+                joined.append(pin)
+
+        # Require a load on each output, on a flop besides its chain
+        if kind in FLOP_CLOCKS:
+            _, _, functional = check_scan_out(netlist, name, used=True)
+            if functional:
+                joined.append("QN")
+            else:
+                problems.append("QN drives nothing besides its chain")
+        else:
+            for pin in netlist.signal_pins(name, "OUTPUT"):
+                net = netlist.net_of(name, pin)
+                loads = [load for load in netlist.loads(net) if load != (name, pin)] if net else []
+                if loads:
+                    joined.append(pin)
+                else:
+                    problems.append(f"output {pin} drives nothing")
+        if problems:
+            report.fail(f"used: {name} is in the used list but {' and '.join(problems)}")
+
+        component = layout.components[name]
+        distance = None
+        if component["x"] is not None:
+            cx, cy = groups[group]["centre"]
+            distance = abs(component["x"] / dbu - cx) + abs(component["y"] / dbu - cy)
+        rows.append((name, group, kind, distance, joined))
+
+    # Print the used spares
+    report.note(f"used: spares of {path}, distance from the group's centre in um")
+    report.note(f"used:   {'spare':<24} {'group':<6} {'kind':<10} {'distance':>8}  pins joined")
+    for name, group, kind, distance, joined in rows:
+        shown = "-" if distance is None else f"{distance:.2f}"
+        report.note(f"used:   {name:<24} {group:<6} {kind:<10} {shown:>8}  {' '.join(joined) or 'none'}")
+    pins = sum(len(joined) for *_, joined in rows)
+    report.verdict("used", before, f"{len(rows)} spares of {path} joined at {pins} pins, with no held input "
+                                   "and every output driving a load")
 
 
 def check_revision(report, netlist, groups, expected):
@@ -995,6 +1181,7 @@ def main():
                                                             "rtl", "mxe_ring.sv"),
                         help="ring RTL with localparam REVISION (rtl/mxe_ring.sv)")
     parser.add_argument("--reference", metavar="DEF", help="earlier layout whose spare and revision cells must be kept")
+    parser.add_argument("--used", metavar="CSV", help="spares that a metal change connects (flow/metal_rev1.csv)")
     parser.add_argument("def_file", metavar="DEF")
     args = parser.parse_args()
     report = Report()
@@ -1004,6 +1191,14 @@ def main():
         groups, cover = read_plan(args.plan)
         spares = planned_spares(groups)
         report.note(f"plan {args.plan}: {len(groups)} groups, {len(spares)} spare cells")
+        used = None
+        if args.used:
+            used, problems = read_used(args.used, spares)
+            for problem in problems:
+                report.fail(problem)
+            if problems:
+                return 1
+            report.note(f"used list {args.used}: {len(used)} spares")
         keepout = read_keepout(args.floorplan)
         revision = read_revision(args.rtl_ring)
         report.note(f"{args.rtl_ring}: REVISION 0x{revision:02x}")
@@ -1036,17 +1231,20 @@ def main():
 
     check_count(report, layout, netlist, groups, spares)
     check_place(report, layout, netlist, groups, spares, keepout)
-    check_connect(report, netlist, groups, spares)
-    check_chains(report, netlist, spares)
+    faulted = check_connect(report, netlist, groups, spares, used)
+    places = check_chains(report, netlist, spares)
+    if used is not None:
+        check_used(report, netlist, groups, used, args.used)
     if reference:
-        check_reference(report, layout, reference, args.reference)
+        check_reference(report, netlist, reference, args.reference, used, faulted, places)
     check_revision(report, netlist, groups, revision)
     summarize(report, layout, groups, spares, cover)
 
     if report.failures:
         print(f"check_spares: {report.failures} faults in {args.def_file}")
         return 1
-    print(f"check_spares: PASS, the spare cells and revision tie cells of {args.def_file} keep to {args.plan}")
+    kept = args.plan if used is None else f"{args.plan} with the spares of {args.used} in use"
+    print(f"check_spares: PASS, the spare cells and revision tie cells of {args.def_file} keep to {kept}")
     return 0
 
 

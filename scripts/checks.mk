@@ -287,14 +287,15 @@ check-eco-spares:
 	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(SPARES_FLOORPLAN) --reference $(ECO_START_DEF) $(ECO_DEF)
 
 # A layout that breaks the plan, a plan with an unreadable row, a DEF cut off inside NETS, an ECO that
-# moves and resizes spares of its reference, and ring RTL without its revision
+# moves and resizes spares of its reference, ring RTL without its revision, a metal change that joins an
+# unlisted spare and leaves a listed one held, and a used list with bad rows
 SPARES_CASE_CHECK = $(CHECK_SPARES) --plan $(SPARES_CASE)/spares.csv --floorplan $(SPARES_CASE)/floorplan.tcl
 
 check-spares-case:
 	@rm -rf $(SPARES_CASE_DIR) && mkdir -p $(SPARES_CASE_DIR)
 	@$(PYTHON) $(SPARES_CASE)/make_case.py --out $(SPARES_CASE_DIR) > /dev/null
 	@for file in spares.csv spares_bad_row.csv floorplan.tcl mxe_ring.sv ring_no_revision.sv mxe.def truncated.def \
-	  reference.def eco.def; do \
+	  reference.def eco.def metal.def used.csv used_bad_rows.csv; do \
 	  cmp -s $(SPARES_CASE_DIR)/$$file $(SPARES_CASE)/$$file || { echo "$@: FAIL, $(SPARES_CASE)/$$file differs from its generator"; exit 1; }; \
 	done
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/check.log,$(SPARES_CASE)/expected_failures.txt)
@@ -302,6 +303,8 @@ check-spares-case:
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv $(SPARES_CASE)/truncated.def,$(SPARES_CASE_DIR)/truncated.log,$(SPARES_CASE)/expected_truncated_failures.txt)
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv --reference $(SPARES_CASE)/reference.def $(SPARES_CASE)/eco.def,$(SPARES_CASE_DIR)/reference.log,$(SPARES_CASE)/expected_reference_failures.txt)
 	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/ring_no_revision.sv $(SPARES_CASE)/mxe.def,$(SPARES_CASE_DIR)/revision.log,$(SPARES_CASE)/expected_revision_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv --reference $(SPARES_CASE)/reference.def --used $(SPARES_CASE)/used.csv $(SPARES_CASE)/metal.def,$(SPARES_CASE_DIR)/used.log,$(SPARES_CASE)/expected_used_failures.txt)
+	$(call expect_failure,$@,$(SPARES_CASE_CHECK) --rtl-ring $(SPARES_CASE)/mxe_ring.sv --reference $(SPARES_CASE)/reference.def --used $(SPARES_CASE)/used_bad_rows.csv $(SPARES_CASE)/metal.def,$(SPARES_CASE_DIR)/used_rows.log,$(SPARES_CASE)/expected_used_row_failures.txt)
 
 # The ring run against faults planted in the REVISION logic, which the sign-off draw of mutants
 # need not reach: the run must pass on the RTL and fail on each patched copy. Every run starts in
@@ -335,3 +338,50 @@ check-revision-mutants:
 	done; \
 	if [ $$missed -ne 0 ]; then exit 1; fi; \
 	echo "$@: PASS, the ring run passes on the RTL and fails on each of the $$count faults"
+
+# The ring run against faults planted in the drain_wait logic of STATUS, as for REVISION above.
+# The run must pass on the RTL and fail on each patch with a ring or STATUS error. The same loop
+# must then fail on noop.patch, which changes a comment alone, so that a fault the bench misses
+# is seen to fail this check.
+STATUS_CASE := tests/cases/status_mutants
+STATUS_CASE_DIR := $(CHECKS_DIR)/status_mutants
+STATUS_RUN := $(REVISION_RUN)
+STATUS_SOURCES = $(REVISION_SOURCES)
+STATUS_PATCHES = $(filter-out %/noop.patch,$(wildcard $(STATUS_CASE)/*.patch))
+STATUS_MIN_FAULTS := 5
+
+# Run the ring run on a copy of the sources with each patch, and fail unless each run fails on a
+# ring or STATUS error
+# $(1) target, $(2) patches, $(3) work folder
+define status_fault_runs
+count=0; missed=0; for patch in $(2); do \
+	  name=$$(basename $$patch .patch); folder=$(3)/$$name; count=$$((count + 1)); \
+	  mkdir -p $$folder && cp --parents $(STATUS_SOURCES) $$folder/ && \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $$patch || \
+	    { echo "$(1): FAIL, $$patch no longer applies to the RTL"; exit 1; }; \
+	  echo "$(1): ring run with $$name.patch, log in $$folder/run.log"; \
+	  status=0; timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(addprefix $$folder/,$(STATUS_SOURCES)),mxe_tb,1,$(CHECK_SIM_OPTIONS) \
+	    $(STATUS_RUN)) > $$folder/run.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "$(1): FAIL, the run with $$name.patch timed out"; exit 1; fi; \
+	  first=$$(grep -m1 "ERROR" $$folder/run.log); \
+	  if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $$folder/run.log; then \
+	    echo "$(1): FAIL, the ring run passes with $$name.patch"; missed=1; \
+	  elif ! echo "$$first" | grep -qiE "ring|status"; then \
+	    echo "$(1): FAIL, the run with $$name.patch failed on something else: $$first"; missed=1; \
+	  else echo "$(1): $$name.patch caught: $$first"; fi; \
+	done; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "$(1): the ring run fails on each of the $$count faults"
+endef
+
+.PHONY: check-status-mutants
+
+check-status-mutants:
+	@rm -rf $(STATUS_CASE_DIR) && mkdir -p $(STATUS_CASE_DIR)
+	@test $(words $(STATUS_PATCHES)) -ge $(STATUS_MIN_FAULTS) || \
+	  { echo "$@: FAIL, $(words $(STATUS_PATCHES)) faults in $(STATUS_CASE), at least $(STATUS_MIN_FAULTS) expected"; exit 1; }
+	$(call run_check_simulation,$(STATUS_SOURCES),mxe_tb,,,$(STATUS_RUN),$(STATUS_CASE_DIR)/rtl.log)
+	@grep -q "^BENCH PASS" $(STATUS_CASE_DIR)/rtl.log || { echo "$@: FAIL, the ring run does not pass on the RTL"; exit 1; }
+	@$(call status_fault_runs,$@,$(STATUS_PATCHES),$(STATUS_CASE_DIR))
+	$(call expect_failure,$@,($(call status_fault_runs,$@,$(STATUS_CASE)/noop.patch,$(STATUS_CASE_DIR))),$(STATUS_CASE_DIR)/noop.log,$(STATUS_CASE)/expected_noop_failures.txt)
+	@echo "$@: PASS, the ring run passes on the RTL and fails on each of the $(words $(STATUS_PATCHES)) faults"

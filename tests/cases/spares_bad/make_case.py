@@ -162,6 +162,38 @@ def nets(bad):
     return connections
 
 
+def metal_nets():
+    # The metal change joins g00's nand2_0 and flop_0 as listed, also joins g01's unlisted nor2_0, and
+    # leaves the listed ring buf2_0 held
+    connections = nets(bad=False)
+    joined = [("spare_g00_nand2_0", "A"), ("spare_g00_nand2_0", "B"), ("spare_g00_flop_0", "D"),
+              ("spare_g01_nor2_0", "A")]
+    for name in ("spare_g00_low", "spare_g01_low"):
+        connections[name] = [pin for pin in connections[name] if pin not in joined]
+    connections["state"].append(("spare_g00_nand2_0", "A"))
+    connections["scan_q_0"].append(("spare_g00_nand2_0", "B"))
+    connections["metal_next"] = [("spare_g00_nand2_0", "Y"), ("spare_g00_flop_0", "D"), ("u_issue.u_pick", "A")]
+    connections["lane_sum"].append(("spare_g01_nor2_0", "A"))
+    connections["metal_stray"] = [("spare_g01_nor2_0", "Y"), ("u_ring.u_status", "A")]
+    return connections
+
+
+USED = [("spare_g00_nand2_0", "g00", "nand2", "next state from state and the flop"),
+        ("spare_g00_flop_0", "g00", "flop", "state copy (clk)"),
+        ("spare_ring_buf2_0", "ring", "buf2", "ring copy of the state")]
+
+
+def used_text(bad_rows=False):
+    lines = ["# Spares that the metal change of the bad spare case connects, written by make_case.py",
+             "spare,group,kind,function"]
+    lines += [",".join(row) for row in USED]
+    if bad_rows:
+        lines += ["spare_g02_inv1_0,g02,inv1,a group the plan does not have",
+                  "spare_g00_ao21_0,g00,ao22,a kind other than the plan's",
+                  "spare_ring_ring_flop_1,ring,ring_flop"]
+    return "\n".join(lines) + "\n"
+
+
 PORTS = [("clk", "INPUT"), ("ring_clk", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"),
          ("scan_in[16]", "INPUT"), ("scan_out[0]", "OUTPUT"), ("scan_out[16]", "OUTPUT")]
 
@@ -174,7 +206,7 @@ def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def layout(bad=True, changed=False):
+def layout(bad=True, changed=False, metal=False):
     lines = [
         "VERSION 5.8 ;",
         'DIVIDERCHAR "/" ;',
@@ -214,7 +246,7 @@ def layout(bad=True, changed=False):
               f"    - PLACEMENT RECT ( {x1} {y1} ) ( {x2} {y2} ) ;", "END BLOCKAGES"]
 
     # Nets, a few of them with wiring to read past
-    connections = nets(bad)
+    connections = metal_nets() if metal else nets(bad)
     lines.append(f"NETS {len(connections)} ;")
     for name, pins in connections.items():
         text = " ".join(f"( {owner} {pin} )" if owner == "PIN" else f"( {escape(owner)} {pin} )"
@@ -254,6 +286,11 @@ def main():
     # Clean reference DEF, and its ECO with one spare moved by a site and one spare flop resized
     write(args.out, "reference.def", layout(bad=False))
     write(args.out, "eco.def", layout(bad=False, changed=True))
+
+    # Metal change on the clean reference, its used list, and a list with bad rows
+    write(args.out, "metal.def", layout(bad=False, metal=True))
+    write(args.out, "used.csv", used_text())
+    write(args.out, "used_bad_rows.csv", used_text(bad_rows=True))
 
 
 def ring_rtl(revision):
