@@ -20,7 +20,7 @@ ID_VALUE = 0x4D
 CONFIG_ADDRESS = 0x01
 STATUS_ADDRESS = 0x02
 REVISION_ADDRESS = 0x03
-REVISION_VALUE = 0x10
+REVISION_VALUE = 0x11
 
 
 class Unknown(Exception):
@@ -194,6 +194,9 @@ class Engine:
         self.shadow = 0
         self.configured = False
         self.last_op = None
+        self.drain_wait = False
+        self.commit_rows = 0
+        self.commit_gap = None
 
     def reset_ring(self):
         self.config = 0
@@ -203,11 +206,54 @@ class Engine:
         self.shadow = self.config
         self.configured = True
 
+    # Commit waits
+    # drain_wait is True where a wait is certain, False where none can have happened since
+    # rst_n, and None where the operation stream alone cannot tell.
+    # commit_rows is the count of the last legal COMMIT that may still be in flight or
+    # draining (0 when the drain is known to be idle), and commit_gap bounds the decode
+    # cycles since it, or is None once an unknown time has passed.
+    def pause(self):
+        """Time may pass before the next operation, so no earlier COMMIT is known to be close."""
+        self.commit_gap = None
+
+    def drain_idle(self):
+        """Every committed row has been taken, so no COMMIT is in flight or draining."""
+        self.commit_rows = 0
+        self.commit_gap = None
+
+    def commit_waits(self):
+        """True, False or None: whether a legal COMMIT entering decode now must wait.
+        The earlier COMMIT left decode commit_gap cycles before this one entered it, and its
+        last row cannot be taken before commit_rows more cycles, so a smaller gap waits."""
+        if self.commit_rows == 0:
+            return False
+        if self.commit_gap is not None and self.commit_gap < self.commit_rows:
+            return True
+        return None
+
+    def follow_commit(self, op, hold):
+        """Note one accepted operation for the commit wait."""
+        legal = op.legal(self.matrix_count)
+        if legal and op.opcode == COMMIT:
+            wait = self.commit_waits()
+            if wait:
+                self.drain_wait = True
+            elif wait is None and self.drain_wait is not True:
+                self.drain_wait = None
+            self.commit_rows = op.count
+            self.commit_gap = 0
+        elif legal and op.opcode == SWAP:
+            self.pause()
+        elif self.commit_gap is not None:
+            self.commit_gap += 1 + int(hold)
+
     def status(self):
         if self.configured is None:
             raise Ambiguous("configured bit is not settled")
+        if self.drain_wait is None:
+            raise Ambiguous("drain_wait depends on when the drain freed up")
         return (int(self.illegal) | int(self.unfilled) << 1 | int(self.fill_cut) << 2
-                | int(self.configured) << 3)
+                | int(self.configured) << 3 | int(self.drain_wait) << 4)
 
     def ring_register(self, address):
         if address == 0:
@@ -267,6 +313,7 @@ class Engine:
     def execute(self, word):
         """Execute one accepted operation. Returns (cost or None, list of (row, last))."""
         op = Op(word)
+        self.follow_commit(op, multiply_dependence(self.last_op, op, self.matrix_count))
         if not op.legal(self.matrix_count):
             self.illegal = True
             self.last_op = op
@@ -557,9 +604,9 @@ def self_test():
     out = [ring.cycle(v, b) for v, b in [(0, 0), (1, 0), (1, 0x03), (1, 0x5A), (0, 0),
                                            (1, 0), (1, 0x83), (1, 0xEF), (0, 0),
                                            (1, 0), (1, 0x03), (1, 0x00), (0, 0)]]
-    assert out[1:4] == [(1, 255), (1, 0x03), (1, 0x10)]
+    assert out[1:4] == [(1, 255), (1, 0x03), (1, 0x11)]
     assert out[5:8] == [(1, 255), (1, 0x83), (1, 0xEF)]
-    assert out[9:12] == [(1, 255), (1, 0x03), (1, 0x10)]
+    assert out[9:12] == [(1, 255), (1, 0x03), (1, 0x11)]
     assert e.config == 7 and e.status() == 0x08 and e.ring_register(0) == ID_VALUE
     assert e.ring_register(0x04) == 0 and e.ring_register(0x7F) == 0
 
@@ -569,12 +616,76 @@ def self_test():
     out = [ring.cycle(v, b) for v, b in [(1, 0), (1, 0x03), (1, 0), (0, 0),
                                            (1, 0), (1, 0x03), (1, 0x77), (0, 0)]]
     assert out[:3] == [(0, 0)] * 3
-    assert out[4:7] == [(1, 255), (1, 0x03), (1, 0x10)] and e.config == 0
+    assert out[4:7] == [(1, 255), (1, 0x03), (1, 0x11)] and e.config == 0
+
+    # drain_wait from COMMITs close behind each other, which the drain or write-back must hold
+    e.buffers = [[[0] * 8 for _ in range(BUFFER_ROWS)] for _ in range(2)]
+
+    def commits(*steps):
+        e.reset_main()
+        e.deliver_config()
+        for step in steps:
+            if step == "pause":
+                e.pause()
+            elif step == "drained":
+                e.drain_idle()
+            else:
+                e.execute(step)
+        try:
+            return e.status()
+        except Ambiguous:
+            return None
+
+    store = encode(STORE, a=(0, 0, 0), imm=0)
+    assert commits(encode(COMMIT, count=1)) == 0x08
+    assert commits(encode(COMMIT, count=1), encode(COMMIT, count=1)) == 0x18
+    assert commits(encode(COMMIT, count=4), store, store, store, encode(COMMIT, count=2)) == 0x18
+    assert commits(encode(COMMIT, count=2), store, store, encode(COMMIT, count=2)) is None
+    assert commits(encode(COMMIT, count=2), store, store, encode(COMMIT, count=2),
+                   encode(COMMIT, count=1)) == 0x18
+    assert commits(encode(COMMIT, count=8), "pause", encode(COMMIT, count=1)) is None
+    assert commits(encode(COMMIT, count=8), "drained", encode(COMMIT, count=1)) == 0x08
+    assert commits(encode(COMMIT, count=8), "drained", "pause", store, encode(COMMIT, count=1),
+                   "pause", "drained", encode(COMMIT, count=1)) == 0x08
+
+    # Illegal COMMITs never wait but take a decode cycle, and a multiply hold takes one more
+    assert commits(encode(COMMIT, count=8), encode(COMMIT, count=0), encode(COMMIT, count=257)) == 0x09
+    assert commits(encode(COMMIT, count=3), encode(COMMIT, count=0), encode(COMMIT, count=511),
+                   encode(COMMIT, count=3)) == 0x19
+    mul = encode(MUL, d=(0, 1, 0), a=(0, 2, 0), imm=3)
+    assert commits(encode(COMMIT, count=3), mul, encode(ADD, d=(0, 2, 1), a=(1, 1, 4), b=(0, 2, 2)),
+                   encode(COMMIT, count=1)) is None
+    assert commits(encode(COMMIT, count=3), mul, encode(ADD, d=(0, 2, 1), a=(0, 2, 3), b=(0, 2, 2)),
+                   encode(COMMIT, count=1)) == 0x18
+
+    # A SWAP may wait on the fill window for any time, and rst_n alone clears drain_wait
+    assert commits(encode(COMMIT, count=1), encode(COMMIT, count=1), "pause") == 0x18
+    for k in range(WINDOW_BEATS):
+        e.fill(k, k == 0)
+    e.execute(encode(COMMIT, count=8))
+    e.execute(encode(SWAP))
+    e.execute(encode(COMMIT, count=1))
+    assert e.drain_wait is True
+    e.reset_main()
+    e.ring_write(CONFIG_ADDRESS, 0)
+    e.deliver_config()
+    assert e.status() == 0x08
+    for k in range(WINDOW_BEATS):
+        e.fill(k, k == 0)
+    e.execute(encode(COMMIT, count=8))
+    e.execute(encode(SWAP))
+    e.execute(encode(COMMIT, count=1))
+    assert e.drain_wait is None
+    e.reset_ring()
+    assert e.drain_wait is None
+    e.reset_main()
+    assert e.drain_wait is False
     print("model self-test passed")
 
 
 def run_trace(path, matrix_count):
-    """Run a text trace: 'op HEX', 'fill HEX [first]', 'reset', 'config V', 'status'."""
+    """Run a text trace: 'op HEX', 'fill HEX [first]', 'reset', 'config V', 'status', and
+    'pause' or 'drained' where time passes or the drain empties between operations."""
     engine = Engine(matrix_count)
     with open(path) as trace:
         for line in trace:
@@ -597,6 +708,10 @@ def run_trace(path, matrix_count):
                 engine.deliver_config()
             elif verb == "status":
                 print("status %02x" % engine.status())
+            elif verb == "pause":
+                engine.pause()
+            elif verb == "drained":
+                engine.drain_idle()
             else:
                 raise SystemExit("unknown trace line: %s" % line.strip())
 

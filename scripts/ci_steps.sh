@@ -36,6 +36,9 @@ run_step function make signoff-function
 # Show the ring run failing on faults planted in the REVISION logic
 run_step revision make check-revision-mutants
 
+# Show the ring run failing on faults planted in the drain_wait logic of STATUS
+run_step status make check-status-mutants
+
 # Lay out through placement with the flow's own checks
 run_step place make place
 

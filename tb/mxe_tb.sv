@@ -62,7 +62,17 @@ module mxe_tb;
   localparam logic [7:0] STATUS_ADDRESS = 8'h02;
   localparam logic [7:0] REVISION_ADDRESS = 8'h03;
   localparam logic [7:0] ID_VALUE = 8'h4D;
-  localparam logic [7:0] REVISION_VALUE = 8'h10;
+  localparam logic [7:0] REVISION_VALUE = 8'h11;
+
+  // STATUS bits
+  localparam logic [7:0] ILLEGAL_BIT = 8'h01;
+  localparam logic [7:0] FILL_CUT_BIT = 8'h04;
+  localparam logic [7:0] CONFIGURED_BIT = 8'h08;
+  localparam logic [7:0] DRAIN_WAIT_BIT = 8'h10;
+
+  // Operations of the drain_wait test, all on row 0 of matrix 0
+  localparam logic [63:0] CLEAR_ROW_WORD = 64'h1800_0000_0000_0000;
+  localparam logic [63:0] BAD_SPAN_WORD = 64'h2000_0000_0000_0060;
 
   // Mode selectors
   localparam int OP_RATE = 0;
@@ -113,6 +123,14 @@ module mxe_tb;
   //   the input falls, and the domain is in reset at exactly the edges where the input is low.
   // - An operation offered to an idle port enters decode at the edge that accepts it, so a
   //   reference row reaches the lanes four edges after its load is accepted.
+  // - A sticky bit is set at the clk edge that ends the cycle that sets it, so a COMMIT that
+  //   waits from the edge that accepts it sets drain_wait one edge later. "Within 12 ring_clk
+  //   cycles" then holds a STATUS read to the new value once the node takes its byte 2 at a
+  //   ring_clk edge more than 12 ring_clk periods after that edge, or after R3 of a reset. A
+  //   transfer cut by ring_rst_n alone is taken again by the same bound from that reset's R3.
+  // - The interface does not give the cycle in which a cutting fill_first beat sets fill_cut, so
+  //   the bench sweeps the beat around a COMMIT that starts to wait, and at one offset at least
+  //   STATUS must never show one of fill_cut and drain_wait without the other.
 
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime RING_OFFSET = 3.37;
@@ -1455,6 +1473,371 @@ module mxe_tb;
     request_frame(REVISION_ADDRESS, 8'($urandom), REVISION_VALUE);
   endtask
 
+  // Directed test of drain_wait at the end of the ring run, with its own operations and STATUS
+  // reads on the parked ring
+  realtime directed_accept_time = -1.0;
+  int offsets_together = 0;
+
+  function automatic logic [63:0] store_word(input int row);
+    return {5'h0A, 40'h0, 8'(row), 11'h0};
+  endfunction
+
+  function automatic logic [63:0] commit_word(input int count);
+    return {5'h0B, 39'h0, 9'(count), 11'h0};
+  endfunction
+
+  // Step back to just after a clk edge from a wait on ring_clk
+  task automatic clk_aligned();
+    if (longint'(($realtime - clk_edge_time) * 1000.0) != longint'(drive * 1000.0)) next_cycle();
+  endtask
+
+  // Offer one operation through the program's bookkeeping. Every stored row is the cleared
+  // register row, so each committed row is expected as zeros.
+  task automatic directed_op(input logic [63:0] word);
+    int count;
+    logic [23:0] flags;
+    count = int'(word[19:11]);
+    flags = '0;
+    if (word[63:59] == 5'h0B && (count == 0 || count > 256)) flags[IS_ILLEGAL] = 1'b1;
+    if (word[63:59] == 5'h04 && word[6:5] == 2'd3) flags[IS_ILLEGAL] = 1'b1;
+    if (word[63:59] == 5'h0B && !flags[IS_ILLEGAL]) begin
+      flags[IS_COMMIT] = 1'b1;
+      for (int i = 0; i < count; i++) coef_expect[rows_committed + i] = {3'b000, i == count - 1, 128'h0};
+    end
+    op_program[op_index] = {8'(OPERATION), flags, flags[IS_COMMIT] ? 32'(count) : 32'h0, word};
+    clk_aligned();
+    offer_operation(word);
+    directed_accept_time = clk_edge_time;
+    op_passed++;
+  endtask
+
+  task automatic hold_quantizer(input bit low);
+    ready_low_until = 0;
+    ready_mode = low ? READY_LOW : READY_HIGH;
+  endtask
+
+  task automatic drain_directed();
+    longint deadline;
+    deadline = cycle + 20000;
+    while (rows_taken < rows_committed) begin
+      if (cycle > deadline) begin
+        fail($sformatf("drain_wait test: %0d rows not taken", rows_committed - rows_taken));
+        break;
+      end
+      next_cycle();
+    end
+  endtask
+
+  // Pulse rst_n at a phase of the current cycle and give the time of R3
+  task automatic reset_main_directed(input int phase, output realtime last_reset_edge);
+    clk_aligned();
+    pulse_main_reset(phase, 2, 0);
+    last_reset_edge = -1.0;
+    while (main_reset_pending || main_in_reset || last_reset_edge < 0.0) begin
+      next_cycle();
+      if (main_in_reset) last_reset_edge = clk_edge_time;
+    end
+    repeat (8) next_cycle();
+  endtask
+
+  // Pulse ring_rst_n alone and give the time of its R3
+  task automatic reset_ring_directed(output realtime last_reset_edge);
+    ring_next();
+    pulse_ring_reset(500, 2, 1'b0);
+    last_reset_edge = -1.0;
+    do begin
+      ring_next();
+      if (ring_in_reset) last_reset_edge = ring_edge_time;
+    end while (!ring_rst_n || ring_in_reset || last_reset_edge < 0.0);
+  endtask
+
+  // Read a register in one frame on the parked ring, just after a ring_clk edge, and judge the
+  // bits in mask. The monitor then compares the byte that left with the one judged here.
+  task automatic register_frame(input logic [7:0] address, input logic [7:0] expected, input logic [7:0] mask,
+                                input string label, output logic [7:0] seen);
+    ring_frame_check = 1'b1;
+    ring_frame_expect = expected;
+    ring_frames_sent++;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    ring_next();
+    ring_in_data = address;
+    ring_next();
+    ring_in_data = 8'($urandom);
+    ring_next();
+    seen = ring_out_data;
+    ring_expect_data = seen;
+    $display("cycle %0d: drain_wait test, register %h %s reads %h", cycle, address, label, seen);
+    if (ring_out_valid !== 1'b1 || (seen & mask) !== (expected & mask)) begin
+      fail($sformatf("%s %s: read %h, expected %h in bits %b%s", address == STATUS_ADDRESS ? "STATUS" : "register",
+                     label, seen, expected, mask, address == STATUS_ADDRESS ? " (drain_wait is bit 4)" : ""));
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_next();
+  endtask
+
+  task automatic status_read(input logic [7:0] expected, input string label);
+    logic [7:0] seen;
+    ring_next();
+    register_frame(STATUS_ADDRESS, expected, 8'hFF, label, seen);
+  endtask
+
+  // Read STATUS with byte 2 at the first ring_clk edge later than deadline
+  task automatic status_at(input realtime deadline, input logic [7:0] expected, input logic [7:0] mask,
+                           input string label);
+    logic [7:0] seen;
+    if (ring_edge_time + 2.0 * RING_PERIOD > deadline) begin
+      fail($sformatf("STATUS %s: read planned %.3f ns too late", label,
+                     ring_edge_time + 2.0 * RING_PERIOD - deadline));
+    end
+    while (ring_edge_time + 3.0 * RING_PERIOD <= deadline) ring_next();
+    register_frame(STATUS_ADDRESS, expected, mask, label, seen);
+  endtask
+
+  // Read STATUS back to back from a set at set_time. Reads before the bound may show old_value,
+  // mid_value and new_value, in that order, and the read at the bound must show new_value.
+  task automatic status_series(input realtime set_time, input logic [7:0] old_value, input logic [7:0] mid_value,
+                               input logic [7:0] new_value, input string label);
+    logic [7:0] seen;
+    int step;
+    realtime deadline;
+    deadline = set_time + 12.0 * RING_PERIOD;
+    step = 0;
+    ring_next();
+    while (ring_edge_time + 6.0 * RING_PERIOD <= deadline) begin
+      register_frame(STATUS_ADDRESS, new_value, 8'h00, {label, ", early"}, seen);
+      if (seen == new_value) begin
+        step = 2;
+      end else if (seen == mid_value && step <= 1) begin
+        step = 1;
+      end else if (!(seen == old_value && step == 0)) begin
+        fail($sformatf("STATUS %s: early read %h, where only %h%s and %h may show, in that order", label, seen,
+                       old_value, mid_value == old_value ? "" : $sformatf(", %h", mid_value), new_value));
+      end
+    end
+    status_at(deadline, new_value, 8'hFF, label);
+  endtask
+
+  // Set fill_cut and drain_wait close together and read STATUS until both show. offset is the
+  // fill_first beat's edge less the COMMIT's. Bits set in one clk cycle must show together.
+  task automatic cut_and_wait(input int offset);
+    realtime reset_edge;
+    realtime beat_time;
+    logic [7:0] seen;
+    logic [7:0] shown;
+    bit apart;
+    reset_main_directed(500, reset_edge);
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "before fill_cut and drain_wait");
+
+    // Start a window, and keep the drain busy behind a first COMMIT
+    clk_aligned();
+    offer_beat(beat_data(16'hD7A1, 16'd0, 7'd0), 1'b1);
+    hold_quantizer(1'b1);
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    repeat (20) next_cycle();
+    directed_op(store_word(0));
+    repeat (4) next_cycle();
+
+    // Cut the window and wait on the drain, offset cycles apart
+    beat_time = -1.0;
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) next_cycle();
+        offer_beat(beat_data(16'hD7A1, 16'd1, 7'd0), 1'b1);
+        beat_time = clk_edge_time;
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) next_cycle();
+        directed_op(commit_word(1));
+      end
+    join
+    if (longint'((beat_time - directed_accept_time) * 1000.0) != longint'(offset * period * 1000.0)) begin
+      fail($sformatf("drain_wait test: beat taken %.3f ns from the COMMIT, not %0d cycles",
+                     beat_time - directed_accept_time, offset));
+    end
+
+    // Each read holds the bits of the one before, and neither bit shows alone where both came together
+    shown = CONFIGURED_BIT;
+    apart = 1'b0;
+    ring_next();
+    repeat (8) begin
+      register_frame(STATUS_ADDRESS, CONFIGURED_BIT | FILL_CUT_BIT | DRAIN_WAIT_BIT, 8'h00,
+                     $sformatf("with the beat %0d cycles from the COMMIT", offset), seen);
+      if ((seen & ~(FILL_CUT_BIT | DRAIN_WAIT_BIT)) != CONFIGURED_BIT || (seen & shown) != shown) begin
+        fail($sformatf("STATUS read %h after %h while fill_cut and drain_wait were set", seen, shown));
+      end
+      if (seen == (CONFIGURED_BIT | FILL_CUT_BIT) || seen == (CONFIGURED_BIT | DRAIN_WAIT_BIT)) apart = 1'b1;
+      shown = seen;
+    end
+    if (!apart) offsets_together++;
+    repeat (8) ring_next();
+    status_read(CONFIGURED_BIT | FILL_CUT_BIT | DRAIN_WAIT_BIT, "after fill_cut and drain_wait");
+    hold_quantizer(1'b0);
+    drain_directed();
+  endtask
+
+  // Assert rst_n while a COMMIT waits, lead cycles after the edge that took it
+  task automatic reset_in_wait(input int lead, input bit shown);
+    realtime reset_edge;
+    reset_main_directed(500, reset_edge);
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "before a reset in a wait");
+    hold_quantizer(1'b1);
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    repeat (20) next_cycle();
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    if (shown) begin
+      status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT,
+                    CONFIGURED_BIT | DRAIN_WAIT_BIT, "from a COMMIT that still waits");
+      next_cycle();
+    end
+    reset_main_directed(500 + 1000 * lead, reset_edge);
+    hold_quantizer(1'b0);
+    ring_next();
+    status_at(reset_edge + 12.0 * RING_PERIOD, 8'h00, ~CONFIGURED_BIT,
+              shown ? "12 ring_clk cycles after R3 of rst_n in a wait that it showed" :
+                      $sformatf("12 ring_clk cycles after R3 of rst_n %0d.5 cycles into a wait", lead));
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "after the transfer that follows the reset");
+  endtask
+
+  task automatic check_drain_wait();
+    bit traffic;
+    realtime reset_edge;
+    logic [7:0] seen;
+    $display("cycle %0d: drain_wait", cycle);
+    traffic = ring_traffic;
+    ring_traffic = 1'b0;
+    op_rate = 256;
+    fill_rate = 256;
+    hold_quantizer(1'b0);
+
+    // Park the ring driver on an idle ring
+    ring_next();
+    while (ring_in_valid || ring_request != REQUEST_NONE) ring_next();
+    ring_parked = 1'b1;
+
+    // Start from rst_n, which clears every sticky bit
+    reset_main_directed(500, reset_edge);
+    ring_next();
+    status_at(reset_edge + 12.0 * RING_PERIOD, 8'h00, ~CONFIGURED_BIT, "12 ring_clk cycles after R3");
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "after the reset's transfers");
+
+    // Clear the row that every STORE takes
+    directed_op(CLEAR_ROW_WORD);
+
+    // A COMMIT on an idle drain with nothing in flight does not wait
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT, CONFIGURED_BIT,
+                  "after a COMMIT on an idle drain");
+    drain_directed();
+    repeat (20) next_cycle();
+    hold_quantizer(1'b1);
+    directed_op(store_word(0));
+    directed_op(store_word(1));
+    directed_op(commit_word(2));
+    status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT, CONFIGURED_BIT,
+                  "after a COMMIT on an idle drain, coef_ready low");
+
+    // Illegal COMMITs on the busy drain set illegal alone
+    directed_op(commit_word(0));
+    directed_op(commit_word(257));
+    directed_op(commit_word(511));
+    status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT,
+                  CONFIGURED_BIT | ILLEGAL_BIT, "after illegal COMMITs on a busy drain");
+
+    // A legal COMMIT behind the busy drain waits and sets drain_wait
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    status_series(directed_accept_time + period, CONFIGURED_BIT | ILLEGAL_BIT, CONFIGURED_BIT | ILLEGAL_BIT,
+                  CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, "after a COMMIT waited on a slow quantizer");
+
+    // Kept through reads, a ring reset alone and the end of the wait
+    repeat (3) status_read(CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, "read again");
+    reset_ring_directed(reset_edge);
+    status_at(reset_edge + 12.0 * RING_PERIOD, CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, 8'hFF,
+              "12 ring_clk cycles after a ring reset alone");
+    hold_quantizer(1'b0);
+    drain_directed();
+    status_read(CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, "after the wait ended");
+
+    // rst_n alone clears it
+    reset_main_directed(300, reset_edge);
+    ring_next();
+    status_at(reset_edge + 12.0 * RING_PERIOD, 8'h00, ~CONFIGURED_BIT, "12 ring_clk cycles after R3");
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "after the reset's transfers");
+
+    // A COMMIT right behind another waits for its write-back, with coef_ready high
+    directed_op(store_word(0));
+    directed_op(store_word(1));
+    directed_op(commit_word(2));
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT, CONFIGURED_BIT | DRAIN_WAIT_BIT,
+                  "after a COMMIT right behind another");
+    drain_directed();
+
+    // A ring reset that cuts the transfer of drain_wait, which is taken again after it
+    reset_main_directed(500, reset_edge);
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "before a cut transfer");
+    directed_op(store_word(0));
+    directed_op(store_word(1));
+    directed_op(commit_word(2));
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    reset_ring_directed(reset_edge);
+    status_at(reset_edge + 12.0 * RING_PERIOD, CONFIGURED_BIT | DRAIN_WAIT_BIT, 8'hFF,
+              "12 ring_clk cycles after a ring reset that cut its transfer");
+    drain_directed();
+
+    // drain_wait set while the transfer of illegal is in flight follows in the next transfer
+    reset_main_directed(500, reset_edge);
+    repeat (40) ring_next();
+    status_read(CONFIGURED_BIT, "before a set behind a transfer");
+    hold_quantizer(1'b1);
+    directed_op(store_word(0));
+    directed_op(commit_word(1));
+    repeat (20) next_cycle();
+    directed_op(store_word(0));
+    directed_op(BAD_SPAN_WORD);
+    directed_op(commit_word(1));
+    status_series(directed_accept_time + period, CONFIGURED_BIT, CONFIGURED_BIT | ILLEGAL_BIT,
+                  CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, "set behind the transfer of illegal");
+    hold_quantizer(1'b0);
+    drain_directed();
+
+    // fill_cut and drain_wait set close together. The interface does not give the cycle in
+    // which a cutting beat sets fill_cut, so the beat is swept around the COMMIT and one offset
+    // at least must show the two bits together in every read.
+    for (int offset = -3; offset <= 1; offset++) cut_and_wait(offset);
+    $display("cycle %0d: drain_wait test, fill_cut and drain_wait never apart at %0d of 5 offsets", cycle,
+             offsets_together);
+    if (offsets_together == 0) fail("STATUS showed fill_cut and drain_wait apart at every offset of the beat");
+
+    // rst_n while a COMMIT waits clears drain_wait, whether shown or set at F1 or F2
+    reset_in_wait(0, 1'b1);
+    reset_in_wait(0, 1'b0);
+    reset_in_wait(1, 1'b0);
+
+    // REVISION after all of it
+    ring_next();
+    register_frame(REVISION_ADDRESS, REVISION_VALUE, 8'hFF, "REVISION", seen);
+
+    hold_quantizer(1'b0);
+    drain_directed();
+    ring_parked = 1'b0;
+    ring_traffic = traffic;
+  endtask
+
   // Fail a run that stops making progress
   task automatic run_watchdog();
     int last_passed;
@@ -1572,6 +1955,7 @@ module mxe_tb;
     repeat (300) next_cycle();
     while (ring_request != REQUEST_NONE) next_cycle();
     if (test_name == "ring") check_revision();
+    if (test_name == "ring") check_drain_wait();
     report();
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -36,6 +36,11 @@ SETTLE_CYCLES = 400
 # Operations still in the pipeline or the port buffer when rst_n falls
 UNCERTAIN_OPS = 16
 
+# With coef_ready high, a COMMIT leaves decode before the third operation behind it is taken, and
+# its last row is taken within this many cycles plus its row count, so that many operations later
+# the drain is idle
+DRAIN_MARGIN_OPS = 48
+
 CONFIG, STATUS = mxe.CONFIG_ADDRESS, mxe.STATUS_ADDRESS
 WRITE = 0x80
 
@@ -109,6 +114,10 @@ class Case:
         self.store_next = 0
         self.holds = 0
         self.gated = True
+        self.op_rate = 256
+        self.accepted = 0
+        self.last_commit = None
+        self.ready_high_from = 0
         self.entry(HEADER, 0, 0, matrix_count)
 
     # Program entries
@@ -117,6 +126,7 @@ class Case:
 
     def side_entry(self, kind, flags=0, arg=0, word=0):
         self.end_early_window()
+        self.model.pause()
         self.entry(kind, flags, arg, word)
 
     def mark(self, label):
@@ -127,6 +137,10 @@ class Case:
 
     def mode(self, which, setting, value=0, length=0, low_first=0):
         """low_first holds coef_ready low for that many cycles before the setting applies."""
+        if which == OP_RATE:
+            self.op_rate = value
+        if which == COEF_READY:
+            self.ready_high_from = self.accepted + low_first if setting == READY_HIGH else None
         self.entry(MODE, 0, low_first, which | setting << 8 | (length & 0xFF) << 16
                    | (value & 0xFFFFFFFF) << 32)
 
@@ -147,6 +161,7 @@ class Case:
 
     def drain(self, timeout=20000):
         self.side_entry(DRAIN, arg=timeout)
+        self.model.drain_idle()
 
     # Operations
     def op(self, word, expect_hold=None, timing=0):
@@ -162,7 +177,14 @@ class Case:
         hold = multiply_dependence(self.previous, o, self.mc)
         if expect_hold is not None and hold != expect_hold:
             raise AssertionError("%s: unexpected multiply dependence %s" % (self.name, o))
+        if self.op_rate < 256:
+            self.model.pause()
+        if o.opcode == COMMIT and legal and self.drain_emptied():
+            self.model.drain_idle()
         cost, rows = self.model.execute(word)
+        if o.opcode == COMMIT and legal:
+            self.last_commit = (self.accepted, o.count)
+        self.accepted += 1
         flags = timing
         arg = 0
         if timing & (LATENCY_BASE | LATENCY_BYPASS | LATENCY_REFERENCE) and cost is None:
@@ -183,6 +205,31 @@ class Case:
             flags |= IS_ILLEGAL
         self.entry(OPERATION, flags, arg, word)
         self.previous = o
+
+    def drain_emptied(self):
+        """The drain has surely taken every row, because coef_ready stayed high long enough."""
+        if self.last_commit is None or self.ready_high_from is None:
+            return False
+        index, count = self.last_commit
+        return self.accepted - max(index, self.ready_high_from) >= count + DRAIN_MARGIN_OPS
+
+    def decide_drain_wait(self):
+        """Where the stream leaves drain_wait undecided, set it for certain with a COMMIT right
+        behind another, which waits for its write-back."""
+        if self.model.drain_wait is not None:
+            return
+        rate = self.op_rate
+        if rate < 256:
+            self.mode(OP_RATE, 0, 256)
+        self.store(row(0, 0))
+        self.store(row(0, 1))
+        self.commit()
+        self.store(row(0, 2))
+        self.commit()
+        if rate < 256:
+            self.mode(OP_RATE, 0, rate)
+        if self.model.drain_wait is not True:
+            raise AssertionError("%s: drain_wait still undecided" % self.name)
 
     def ops(self, words):
         for w in words:
@@ -353,6 +400,8 @@ class Case:
             else:
                 if address == STATUS and not self.cut_is_settled():
                     raise AssertionError("%s: fill_cut may still change at a STATUS read" % self.name)
+                if address == STATUS and self.model.drain_wait is None:
+                    raise AssertionError("%s: drain_wait is undecided at a STATUS read" % self.name)
                 read_value = self.model.ring_register(address)
                 flags |= CHECK_READ
         if expect is not None and (read_value != expect or not flags & CHECK_READ):
@@ -418,6 +467,7 @@ class Case:
         self.early_ops = 0
         self.previous = None
         self.store_next = 0
+        self.last_commit = None
 
     def reset_main(self, phase=500, hold=3, width=0):
         """rst_n falls at phase per mille of a cycle, and rises after hold edges, or after width
@@ -805,9 +855,11 @@ def build_random(c, operations):
             swaps += 1
         if i == operations // 2:
             c.drain()
+            c.decide_drain_wait()
             c.status_check()
     c.mark("drain")
     c.drain()
+    c.decide_drain_wait()
     c.status_check()
 
 
