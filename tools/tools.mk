@@ -72,7 +72,7 @@ PNR_EXE := $(shell command -v $(PNR_TOOL_EXE))
 export OPENROAD_EXE := $(PNR_EXE)
 
 # Tcl files under tools/ with laypnr's own commands; the flow's hooks source each one
-export LAYOUT_TOOL_HOOKS ?= $(abspath tools/cts_skew.tcl)
+export LAYOUT_TOOL_HOOKS ?= $(abspath tools/cts_skew.tcl tools/metal_route.tcl)
 
 # Check simulations
 
