@@ -84,11 +84,13 @@ equiv-place: place
 
 # Prove the routed netlist, with scan held off
 FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
-FINAL_NETLIST := $(BUILD)/equiv/final_netlist/$(TOP).v
+FINAL_NETLIST ?= $(BUILD)/equiv/final_netlist/$(TOP).v
+EQUIV_FINAL_DIR ?= $(BUILD_REAL)/equiv/final
+EQUIV_FINAL_STAGES ?= $(SYNTH_STAGES)
 
 equiv-final: $(FINAL_DEF)
 	$(call write_layout_netlist,$(FINAL_DEF),$(FINAL_NETLIST))
-	$(call run_equivalence,$(BUILD_REAL)/equiv/final,$(FINAL_NETLIST),$(SYNTH_STAGES),scan_out,scan_en=0)
+	$(call run_equivalence,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(EQUIV_FINAL_STAGES),scan_out,scan_en=0)
 
 # Checks beyond sign-off
 include scripts/checks.mk

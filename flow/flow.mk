@@ -50,7 +50,7 @@ FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
 .PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor picture-spares spare-plan check-spare-plan \
-	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
+	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff-layout \
 	kit-late eco signoff-eco
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -179,7 +179,8 @@ check-floorplan-case:
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<
 
-# Sign-off of the final layout: structure and crossings, timing alone, then every check, the ECO's, and the views of both
+# Sign-off of a new layout of the RTL: structure and crossings, timing alone, then every check, the ECO's, and the
+# views of both. The release's sign-off, make signoff, is in flow/metal.mk.
 SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
 
 # Sign-off's threads do not change the layout, so its full runs take more than the flow's four
@@ -191,7 +192,7 @@ signoff-struct: $(FLOW_RESULTS)/6_final.def
 signoff-timing: $(FLOW_RESULTS)/6_final.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only slack,electrical -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/timing
 
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff-layout: $(FLOW_RESULTS)/6_final.gds
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(SIGNOFF_THREADS); \
 	status=$$?; \
 	$(MAKE) checks check-xprop-routed equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
@@ -280,3 +281,4 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) clock-tree check-sram-window CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_OUT=$(BUILD)/checks/clock_tree_eco \
 	  VIEW_LIB_DIR=$(KIT_LATE_LIB) SRAM_WINDOW_DIR=$(BUILD)/checks/clock_tree_eco || status=1; \
 	exit $$status
+include $(FLOW_DIR)/metal.mk

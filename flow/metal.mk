@@ -1,0 +1,207 @@
+# Metal revision on the tape-out database of release 1.3
+
+# Release 1.3, built by its own Makefile in a worktree of the repository
+BASE_COMMIT := d48fd32593e49f9a754649589ca6b7b81b770d73
+BASE_DIR := $(FLOW_ROOT)/build/base
+BASE_FLOW_RESULTS := $(BASE_DIR)/build/flow/results/asap7/mxe/base
+BASE_ECO_RESULTS := $(BASE_DIR)/build/eco/results/asap7/mxe/eco
+BASE_DIGESTS := $(FLOW_DIR)/metal_base.sha256
+
+# The change and its list of spares
+METAL_CHANGE := $(FLOW_DIR)/metal_rev1.tcl
+METAL_LIST := $(FLOW_DIR)/metal_rev1.csv
+
+METAL_VARIANT := metal
+METAL_WORK := $(FLOW_ROOT)/build/metal
+METAL_RESULTS := $(METAL_WORK)/results/asap7/mxe/$(METAL_VARIANT)
+METAL_REPORTS := $(METAL_WORK)/reports/asap7/mxe/$(METAL_VARIANT)
+METAL_LOGS := $(METAL_WORK)/logs/asap7/mxe/$(METAL_VARIANT)
+METAL_CHANGES := $(METAL_WORK)/change
+METAL_LEFS := $(LAYOUT_LEFS)
+
+METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(METAL_WORK) FLOW_VARIANT=$(METAL_VARIANT) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	LIB_DIR=$(KIT_LATE_LIB) RCX_RULES=$(KIT_LATE)/rcx_patterns.rules \
+	LAYER_PARASITICS_FILE=$(FLOW_DIR)/eco_layers.tcl
+
+.PHONY: base-worktree base base-signoff check-base metal metal-synth signoff-metal
+
+# Check out the base commit once; a checkout at another commit stops the build
+base-worktree:
+	@if [ -d $(BASE_DIR) ]; then \
+	  head=$$(git -C $(BASE_DIR) rev-parse HEAD) && [ "$$head" = "$(BASE_COMMIT)" ] || \
+	  { echo "base: $(BASE_DIR) is not at $(BASE_COMMIT)"; exit 1; }; \
+	  git -C $(BASE_DIR) diff --quiet HEAD || { echo "base: $(BASE_DIR) has local changes"; exit 1; }; \
+	else \
+	  git -C $(FLOW_ROOT) worktree prune && \
+	  git -C $(FLOW_ROOT) worktree add --force --detach $(BASE_DIR) $(BASE_COMMIT); \
+	fi
+
+# First close and ECO of release 1.3, as its own Makefile builds them
+base: base-worktree
+	$(MAKE) -C $(BASE_DIR) eco
+	$(MAKE) check-base
+
+# Both DEFs must equal those of route-mc8 and eco-mc8
+check-base:
+	@cd $(BASE_DIR)/build && sha256sum --check $(BASE_DIGESTS) | sed 's/^/check-base: /' || \
+	  { echo "check-base: FAIL, the base differs from release 1.3's layouts"; exit 1; }
+	@echo "check-base: PASS, the first close and the ECO equal route-mc8 and eco-mc8"
+
+# Sign-off of release 1.3's two configurations, its own checks and views, as at that commit
+base-signoff: base
+	$(MAKE) -C $(BASE_DIR) signoff SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+
+# Connect the spares and route the changed nets alone, with every other net held as fixed metal
+$(METAL_CHANGES)/routed_changes.def: $(BASE_ECO_RESULTS)/6_final.def $(FLOW_DIR)/metal.tcl $(METAL_CHANGE) $(METAL_LIST)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "metal: log in $(@D)/metal.log"
+	@MXE_METAL_OUT=$(@D) MXE_METAL_LEFS="$(METAL_LEFS)" MXE_METAL_BASE=$< \
+	MXE_METAL_CHANGE=$(METAL_CHANGE) MXE_METAL_LIST=$(METAL_LIST) \
+	$(PNR_EXE) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/metal.tcl > $(@D)/metal.log 2>&1; \
+	status=$$?; grep -E '^metal:' $(@D)/metal.log | grep -v -- '->'; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/metal.log; exit 1; fi
+
+# Put the routed changed nets into the base DEF, and write the database that the final stage reads
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_CHANGES)/routed_changes.def $(FLOW_ROOT)/scripts/metal_splice.py $(FLOW_DIR)/metal_db.tcl
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(PYTHON) $(FLOW_ROOT)/scripts/metal_splice.py --base $(BASE_ECO_RESULTS)/6_final.def --routed $< \
+	  --changed $(METAL_CHANGES)/changed_nets.txt --out $(METAL_CHANGES)/metal.def --report $(METAL_REPORTS)/metal_nets.csv
+	@MXE_METAL_LEFS="$(METAL_LEFS)" MXE_METAL_DEF=$(METAL_CHANGES)/metal.def MXE_METAL_ODB=$@ \
+	$(PNR_EXE) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/metal_db.tcl > $(METAL_LOGS)/6_0_metal_db.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/6_0_metal_db.log; exit 1; }
+	@grep '^metal:' $(METAL_LOGS)/6_0_metal_db.log
+	cp $(BASE_ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+
+# Extraction, final reports and the final DEF with the late kit
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_fill.odb $(KIT_LATE)/setRC.tcl $(FINAL_HOOKS)
+	$(METAL_FLOW_MAKE) do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
+	$(METAL_FLOW_MAKE) do-gds
+
+metal: $(METAL_RESULTS)/6_final.gds
+
+# Sign-off of the metal revision, with the checks that sign-off does not make
+signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH)
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_metal.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/metal; \
+	status=$$?; \
+	$(MAKE) check-metal || exit 1; \
+	exit $$status
+
+# The changed RTL synthesized with the late kit, whose Liberty lacks the banned cells, as the
+# reference of the metal revision's equivalence. Its new registers take the names of the spare
+# flops that hold them, so that the proof pairs them.
+METAL_SYNTH_DIR := $(METAL_WORK)/synth
+METAL_SYNTH_RAW := $(METAL_SYNTH_DIR)/rtl/mxe.v
+METAL_SYNTH := $(METAL_SYNTH_DIR)/mxe.v
+METAL_REGISTERS := $(FLOW_DIR)/metal_rev1_registers.csv
+
+$(METAL_SYNTH_RAW): SLOW_LIBS = $(filter-out $(MACRO_LIBS),$(call eco_libs,SS))
+$(METAL_SYNTH_RAW): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_LATE)/setRC.tcl
+	$(call run_synthesis,$@,$(METAL_SYNTH_DIR)/stages,$(METAL_SYNTH_DIR)/reports,$(METAL_SYNTH_DIR)/synth.log)
+
+$(METAL_SYNTH): $(METAL_SYNTH_RAW) $(METAL_REGISTERS) $(FLOW_ROOT)/scripts/metal_registers.py
+	$(PYTHON) $(FLOW_ROOT)/scripts/metal_registers.py --map $(METAL_REGISTERS) $< $@
+
+metal-synth: $(METAL_SYNTH)
+
+# Own checks of the metal revision: scan shift and trace with the first close's chains, keep-out and
+# corridor, banned cells, the spares against the change's list, the SRAM clock window, equivalence
+# with the changed RTL and the masks that differ from the base
+METAL_DEF := $(METAL_RESULTS)/6_final.def
+METAL_CHECKS := $(BUILD)/checks/metal
+METAL_GDS_REPORT := $(METAL_CHECKS)/mask_diff.csv
+
+.PHONY: check-metal check-metal-scan check-metal-keepout check-metal-banned check-metal-spares \
+	check-metal-window check-metal-equiv mask-diff views-metal
+
+check-metal: check-metal-scan check-metal-keepout check-metal-banned check-metal-spares check-metal-window \
+	check-metal-equiv mask-diff
+
+check-metal-scan:
+	$(MAKE) check-scan CHECKS_DIR=$(METAL_CHECKS) SCAN_DEF=$(METAL_DEF) \
+	  SCAN_CHAINS=$(BASE_FLOW_RESULTS)/scan_chains.txt SCAN_ORDER=$(BASE_FLOW_RESULTS)/scan_order.txt
+
+check-metal-keepout:
+	$(MAKE) check-eco-keepout CHECKS_DIR=$(METAL_CHECKS) ECO_DEF=$(METAL_DEF)
+
+check-metal-banned:
+	$(call require_file,$@,$(METAL_DEF),run make metal)
+	@$(PYTHON) scripts/count_banned.py $(METAL_DEF) --max 0
+
+check-metal-spares:
+	$(call require_file,$@,$(METAL_DEF),run make metal)
+	@$(CHECK_SPARES) --plan $(SPARES_PLAN) --floorplan $(BASE_DIR)/build/flow/floorplan/mxe_floorplan.tcl \
+	  --reference $(BASE_ECO_RESULTS)/6_final.def --used $(METAL_LIST) $(METAL_DEF)
+
+check-metal-window:
+	$(MAKE) clock-tree check-sram-window CLOCK_RESULTS=$(METAL_RESULTS) CLOCK_OUT=$(METAL_CHECKS)/clock_tree \
+	  VIEW_LIB_DIR=$(KIT_LATE_LIB) SRAM_WINDOW_DIR=$(METAL_CHECKS)/clock_tree
+
+check-metal-equiv:
+	$(MAKE) equiv-final FINAL_DEF=$(METAL_DEF) FINAL_NETLIST=$(METAL_CHECKS)/equiv_netlist/$(TOP).v \
+	  EQUIV_FINAL_DIR=$(BUILD_REAL)/equiv/metal EQUIV_FINAL_STAGES=$(METAL_SYNTH_DIR)/stages
+
+# Layer by layer against the base's GDS; a base layer that differs fails
+mask-diff:
+	$(call require_file,$@,$(METAL_RESULTS)/6_final.gds,run make metal)
+	@mkdir -p $(METAL_CHECKS)
+	$(PYTHON) scripts/mask_diff.py --before $(BASE_ECO_RESULTS)/6_final.gds --after $(METAL_RESULTS)/6_final.gds \
+	  --top $(TOP) --report $(METAL_GDS_REPORT)
+
+# Hand-off views of the metal revision, timed with the late kit
+views-metal: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) views VIEW_RESULTS=$(METAL_RESULTS) VIEW_OUT=$(BUILD)/views/metal VIEW_LIB_DIR=$(KIT_LATE_LIB) \
+	  VIEW_SCAN_RESULTS=$(BASE_FLOW_RESULTS)
+
+# The release's sign-off: release 1.3's first close and ECO signed off by its own Makefile, and beside it
+# the metal revision, its own checks and views. Each side has half of the sign-off threads.
+RELEASE_LOGS := $(BUILD)/release
+METAL_SIGNOFF_THREADS = $(shell echo $$(( ($(SIGNOFF_THREADS) + 1) / 2 )))
+
+.PHONY: signoff check-metal-abstract
+
+signoff: base
+	@mkdir -p $(RELEASE_LOGS)
+	@echo "signoff: release 1.3 in $(BASE_DIR), log in $(RELEASE_LOGS)/base.log"
+	@( $(MAKE) -j1 base-signoff SIGNOFF_THREADS=$(METAL_SIGNOFF_THREADS) > $(RELEASE_LOGS)/base.log 2>&1; \
+	  echo $$? > $(RELEASE_LOGS)/base.status ) & \
+	status=0; \
+	$(MAKE) -j1 signoff-metal views-metal SIGNOFF_THREADS=$(METAL_SIGNOFF_THREADS) || status=1; \
+	wait; \
+	grep -h '^SIGNOFF' $(RELEASE_LOGS)/base.log; \
+	if [ "$$(cat $(RELEASE_LOGS)/base.status)" != 0 ]; then echo "signoff: FAIL, release 1.3's sign-off, see $(RELEASE_LOGS)/base.log"; status=1; fi; \
+	$(MAKE) check-metal-abstract || status=1; \
+	exit $$status
+
+# The metal change leaves the block's abstract as the base's
+check-metal-abstract:
+	$(call require_file,$@,$(BASE_DIR)/build/views/eco/mxe.lef,run make base-signoff)
+	$(call require_file,$@,$(BUILD)/views/metal/mxe.lef,run make views-metal)
+	@cmp $(BASE_DIR)/build/views/eco/mxe.lef $(BUILD)/views/metal/mxe.lef && \
+	  echo "$@: PASS, the abstract equals release 1.3's" || { echo "$@: FAIL, the abstract differs from release 1.3's"; exit 1; }
+
+# Setup at SS and hold at FF of every path through the used spares, on sign-off's extracted wires
+METAL_PATHS_SPEF ?= $(SIGNOFF_OUT)/metal/parasitics
+
+# $(1) corner
+define run_metal_paths
+	@MXE_PATHS_CORNER=$(1) MXE_PATHS_OUT=$(abspath $(METAL_CHECKS))/paths_$(1).csv \
+	MXE_PATHS_DB=$(METAL_RESULTS)/6_final.odb MXE_PATHS_SPEF=$(METAL_PATHS_SPEF)/$(1).spef \
+	MXE_PATHS_SDC=$(abspath constraints/mxe_func.sdc) MXE_PATHS_LIST=$(METAL_LIST) MXE_PATHS_LIBS="$(call view_libs,$(1))" \
+	$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/metal_paths.tcl > $(METAL_CHECKS)/paths_$(1).log 2>&1 \
+	  || { tail -5 $(METAL_CHECKS)/paths_$(1).log; exit 1; }
+	@grep '^metal_paths' $(METAL_CHECKS)/paths_$(1).log
+
+endef
+
+.PHONY: metal-paths
+
+metal-paths: VIEW_LIB_DIR = $(KIT_LATE_LIB)
+metal-paths:
+	@mkdir -p $(METAL_CHECKS)
+	$(foreach corner,SS FF,$(call run_metal_paths,$(corner)))
+	@column -s, -t $(METAL_CHECKS)/paths_SS.csv $(METAL_CHECKS)/paths_FF.csv
