@@ -205,3 +205,44 @@ metal-paths:
 	@mkdir -p $(METAL_CHECKS)
 	$(foreach corner,SS FF,$(call run_metal_paths,$(corner)))
 	@column -s, -t $(METAL_CHECKS)/paths_SS.csv $(METAL_CHECKS)/paths_FF.csv
+
+# Each bad change must stop the metal script with its message
+METAL_CASE := tests/cases/metal_bad
+
+.PHONY: check-metal-case
+
+check-metal-case:
+	@mkdir -p $(METAL_CHECKS)/case
+	@missed=0; while IFS= read -r line; do \
+	  script=$${line%%: *}; message=$${line#*: }; log=$(METAL_CHECKS)/case/$${script%.tcl}.log; \
+	  status=0; MXE_METAL_OUT=$(abspath $(METAL_CHECKS))/case MXE_METAL_LEFS="$(METAL_LEFS)" \
+	  MXE_METAL_BASE=$(BASE_ECO_RESULTS)/6_final.def MXE_METAL_CHANGE=$(METAL_CASE)/$$script \
+	  MXE_METAL_LIST=$(METAL_CASE)/list.csv \
+	  $(PNR_EXE) -no_splash -threads 1 -exit $(FLOW_DIR)/metal.tcl > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$@: FAIL, $$script passed"; missed=1; \
+	  elif grep -qF "$$message" $$log; then echo "$@: $$script stopped with '$$message'"; \
+	  else echo "$@: FAIL, $$script stopped without '$$message', see $$log"; missed=1; fi; \
+	done < $(METAL_CASE)/expected_failures.txt; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "$@: PASS, every bad change was refused"
+
+# The splice refuses a routed change that defines other vias or lacks a changed net
+SPLICE_CASE := $(METAL_CASE)/splice
+
+.PHONY: check-metal-splice-case
+
+check-metal-splice-case:
+	@mkdir -p $(METAL_CHECKS)/splice_case
+	@$(PYTHON) scripts/metal_splice.py --base $(SPLICE_CASE)/base.def --routed $(SPLICE_CASE)/routed.def \
+	  --changed $(SPLICE_CASE)/changed.txt --out $(METAL_CHECKS)/splice_case/good.def --report $(METAL_CHECKS)/splice_case/good.csv
+	@missed=0; while IFS= read -r line; do \
+	  inputs=$${line%%: *}; message=$${line#*: }; set -- $$inputs; log=$(METAL_CHECKS)/splice_case/$${1%.def}_$${2%.txt}.log; \
+	  status=0; $(PYTHON) scripts/metal_splice.py --base $(SPLICE_CASE)/base.def --routed $(SPLICE_CASE)/$$1 \
+	    --changed $(SPLICE_CASE)/$$2 --out $(METAL_CHECKS)/splice_case/bad.def --report $(METAL_CHECKS)/splice_case/bad.csv \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$@: FAIL, $$inputs ended with status $$status, not 1"; missed=1; \
+	  elif grep -qF "FAIL, $$message" $$log; then echo "$@: $$inputs refused: $$message"; \
+	  else echo "$@: FAIL, $$inputs refused without '$$message', see $$log"; missed=1; fi; \
+	done < $(SPLICE_CASE)/expected_failures.txt; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "$@: PASS, the good change was spliced and both bad ones refused"

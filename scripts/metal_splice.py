@@ -99,7 +99,8 @@ def main():
         if name not in entries:
             order.append(name)
         entries[name] = entry
-        rows.append((name, "new" if name not in base_entries else "rerouted", pins, layers))
+        before = sum(wire_layers(base_entries[name]).values()) if name in base_entries else 0.0
+        rows.append((name, "new" if name not in base_entries else "rerouted", pins, layers, before))
 
     with open(args.out, "w") as out:
         out.write(head)
@@ -118,11 +119,11 @@ def main():
         fail("the text after NETS differs from the base")
 
     with open(args.report, "w") as report:
-        report.write("net,status,pins,um_by_layer\n")
-        for name, status, pins, layers in rows:
+        report.write("net,status,pins,um_before,um_after,um_by_layer\n")
+        for name, status, pins, layers, before in rows:
             text = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(layers.items()))
-            report.write(f"{name},{status},{pins},{text}\n")
-    total = sum(sum(layers.values()) for _, _, _, layers in rows)
+            report.write(f"{name},{status},{pins},{before:.1f},{sum(layers.values()):.1f},{text}\n")
+    total = sum(sum(row[3].values()) for row in rows)
     print(f"metal_splice: {len(rows)} nets from the routed change "
           f"({sum(1 for row in rows if row[1] == 'new')} new, {total:.1f} um of wire), "
           f"{len(kept)} nets kept as in the base; wrote {args.out}")

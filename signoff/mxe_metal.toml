@@ -36,3 +36,10 @@ reason = "the spare flop holds STATUS bit 4 like the other bits of u_cdc_status.
 start = "build/base/build/eco/results/asap7/mxe/eco/6_final.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
+
+# The change's three new registers are spare flops under the spares' names. equiv proves them
+# against the resynthesized RTL, whose registers take those names (flow/metal_rev1_registers.csv);
+# the comparison with the RTL itself cannot pair them by name.
+[[retimed]]
+registers = ["u_issue.sticky[3]", "u_cdc_status.main_holding[3]", "u_cdc_status.ring_sticky[3]"]
+reason = "metal revision 1 holds STATUS bit 4 in the spare flops spare_g14_flop_0, spare_g09_flop_1 and spare_ring_ring_flop_0, which keep their names in metal; equiv proves them register by register against the resynthesized RTL with the same names"
