@@ -26,6 +26,10 @@ METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LIB_DIR=$(KIT_LATE_LIB) RCX_RULES=$(KIT_LATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(FLOW_DIR)/eco_layers.tcl
 
+# The base's own make, without the settings that this tree exports or takes from the command line
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u LAYOUT_TOOL_HOOKS -u OPENROAD_EXE -u MXE_FLOORPLAN \
+	-u MXE_SDC_FILE -u MXE_BANNED_CELLS -u MXE_KIT_LATE $(MAKE) -C $(BASE_DIR)
+
 .PHONY: base-worktree base base-signoff check-base metal metal-synth signoff-metal
 
 # Check out the base commit once; a checkout at another commit stops the build
@@ -41,7 +45,7 @@ base-worktree:
 
 # First close and ECO of release 1.3, as its own Makefile builds them
 base: base-worktree
-	$(MAKE) -C $(BASE_DIR) eco
+	$(BASE_MAKE) eco
 	$(MAKE) check-base
 
 # Both DEFs must equal those of route-mc8 and eco-mc8
@@ -52,7 +56,7 @@ check-base:
 
 # Sign-off of release 1.3's two configurations, its own checks and views, as at that commit
 base-signoff: base
-	$(MAKE) -C $(BASE_DIR) signoff SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+	$(BASE_MAKE) signoff SIGNOFF_THREADS=$(SIGNOFF_THREADS)
 
 # Connect the spares and route the changed nets alone, with every other net held as fixed metal
 $(METAL_CHANGES)/routed_changes.def: $(BASE_ECO_RESULTS)/6_final.def $(FLOW_DIR)/metal.tcl $(METAL_CHANGE) $(METAL_LIST)
@@ -109,8 +113,8 @@ $(METAL_SYNTH): $(METAL_SYNTH_RAW) $(METAL_REGISTERS) $(FLOW_ROOT)/scripts/metal
 metal-synth: $(METAL_SYNTH)
 
 # Own checks of the metal revision: scan shift and trace with the first close's chains, keep-out and
-# corridor, banned cells, the spares against the change's list, the SRAM clock window, equivalence
-# with the changed RTL and the masks that differ from the base
+# corridor, banned cells, the spares against the change's list, the SRAM clock window and the masks
+# that differ from the base. Sign-off proves the netlist equal to the changed RTL.
 METAL_DEF := $(METAL_RESULTS)/6_final.def
 METAL_CHECKS := $(BUILD)/checks/metal
 METAL_GDS_REPORT := $(METAL_CHECKS)/mask_diff.csv
@@ -119,7 +123,7 @@ METAL_GDS_REPORT := $(METAL_CHECKS)/mask_diff.csv
 	check-metal-window check-metal-equiv mask-diff views-metal
 
 check-metal: check-metal-scan check-metal-keepout check-metal-banned check-metal-spares check-metal-window \
-	check-metal-equiv mask-diff
+	mask-diff
 
 check-metal-scan:
 	$(MAKE) check-scan CHECKS_DIR=$(METAL_CHECKS) SCAN_DEF=$(METAL_DEF) \
@@ -146,11 +150,40 @@ check-metal-equiv:
 	  EQUIV_FINAL_DIR=$(BUILD_REAL)/equiv/metal EQUIV_FINAL_STAGES=$(METAL_SYNTH_DIR)/stages
 
 # Layer by layer against the base's GDS; a base layer that differs fails
+MASK_BEFORE ?= $(BASE_ECO_RESULTS)/6_final.gds
+MASK_AFTER ?= $(METAL_RESULTS)/6_final.gds
+MASK_REPORT ?= $(METAL_GDS_REPORT)
+# The GDS merge writes the placement blockages to 31/0, which the kit's layer map does not name
+MASK_BASE ?= 31/0
+MASK_DIFF = $(PYTHON) scripts/mask_diff.py --top $(TOP) --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+  --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --base $(MASK_BASE) --threads $(TOOL_THREADS)
+
 mask-diff:
-	$(call require_file,$@,$(METAL_RESULTS)/6_final.gds,run make metal)
-	@mkdir -p $(METAL_CHECKS)
-	$(PYTHON) scripts/mask_diff.py --before $(BASE_ECO_RESULTS)/6_final.gds --after $(METAL_RESULTS)/6_final.gds \
-	  --top $(TOP) --report $(METAL_GDS_REPORT)
+	$(call require_file,$@,$(MASK_BEFORE),run make base)
+	$(call require_file,$@,$(MASK_AFTER),run make metal)
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(MASK_DIFF) --before $(MASK_BEFORE) --after $(MASK_AFTER) --report $(MASK_REPORT)
+
+MASK_CASE := tests/cases/mask_bad
+MASK_CASE_DIR := $(METAL_CHECKS)/mask_case
+
+.PHONY: check-mask-diff-case
+
+# A moved M3 wire must pass, and a gate box added as well must fail on the gate layer alone
+check-mask-diff-case:
+	$(call require_file,$@,$(MASK_BEFORE),run make base)
+	@rm -rf $(MASK_CASE_DIR) && mkdir -p $(MASK_CASE_DIR)
+	@$(PYTHON) $(MASK_CASE)/make_bad.py --gds $(MASK_BEFORE) --top $(TOP) --out $(MASK_CASE_DIR)
+	@echo "$@: running the check on a routing-only change, which must pass"
+	@$(MASK_DIFF) --before $(MASK_BEFORE) --after $(MASK_CASE_DIR)/routing_only.gds \
+	  --report $(MASK_CASE_DIR)/routing_only.txt > $(MASK_CASE_DIR)/routing_only.log 2>&1 \
+	  || { cat $(MASK_CASE_DIR)/routing_only.log; echo "$@: FAIL, the routing-only change did not pass"; exit 1; }
+	@grep -x 'mask-diff: changed layers: M3 drawing (30/0) routing' $(MASK_CASE_DIR)/routing_only.log \
+	  || { echo "$@: FAIL, the routing-only change is not listed as M3 alone"; exit 1; }
+	$(call expect_failure,$@,$(MASK_DIFF) --before $(MASK_BEFORE) --after $(MASK_CASE_DIR)/bad.gds \
+	  --report $(MASK_CASE_DIR)/bad.txt,$(MASK_CASE_DIR)/bad.log,$(MASK_CASE_DIR)/expected_failures.txt)
+	@grep -q '^mask-diff: changed layers: .*M3 drawing (30/0) routing' $(MASK_CASE_DIR)/bad.log \
+	  || { echo "$@: FAIL, M3 is not listed as changed in the bad case"; exit 1; }
 
 # Hand-off views of the metal revision, timed with the late kit
 views-metal: $(METAL_RESULTS)/6_final.gds
