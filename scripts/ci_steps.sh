@@ -53,7 +53,7 @@ run_step floorplan-case make check-floorplan-case
 run_step checks make checks
 run_step checks-case make checks-case
 run_step views-case make views-case
-run_step metal-splice-case make check-metal-splice-case
+run_step metal-case make check-metal-splice-case check-abstract-case
 
 # Check constraints and taps on the placed design
 run_step early make early
