@@ -14,6 +14,9 @@ foreach {name what} {MXE_PATHS_DB database MXE_PATHS_SPEF parasitics MXE_PATHS_S
   }
 }
 
+set analysis [expr {$corner eq "FF" ? "min" : "max"}]
+set ::env(MXE_PATHS_DELAY) $analysis
+
 # Load one corner, with the wires that sign-off extracted
 read_db $::env(MXE_PATHS_DB)
 foreach lib $::env(MXE_PATHS_LIBS) {
@@ -23,6 +26,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MXE_PATHS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(MXE_PATHS_SPEF)
+
+# Worst three endpoints of the design
+set worst [file rootname $report]_worst.rpt
+report_checks -path_delay $::env(MXE_PATHS_DELAY) -group_path_count 3 -endpoint_path_count 1 -format end \
+  -digits 1 > $worst
+report_checks -path_delay $::env(MXE_PATHS_DELAY) -group_path_count 3 -endpoint_path_count 1 -digits 1 >> $worst
 
 # Read the used spares
 set spares {}
@@ -37,7 +46,6 @@ if {![llength $spares]} {
 }
 
 # Worst setup and hold path through each spare's output, and into each spare flop
-set analysis [expr {$corner eq "FF" ? "min" : "max"}]
 set out [open $report w]
 puts $out "spare,pin,through,check,slack_ps,startpoint,endpoint"
 foreach name $spares {
