@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 set block [ord::get_db_block]
 set failures {}
 
-# Scan enable reaches every scan flop and clock gate through a tree of buffers and inverters.
+# Scan enable reaches every scan flop and clock gate through a tree of buffers and inverters, among
+# them the CKINVDC inverters that timing repair also uses.
 # Without a tree one net drives all SE pins; the slew repair keeps each net of a tree far below this.
 set scan_fanout 128
 set nets [list [[$block findBTerm scan_en] getNet]]
@@ -19,7 +20,7 @@ while {[llength $nets]} {
     incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       lappend nets [[$inst findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] eq "SE"} {
       incr reached
