@@ -456,14 +456,14 @@ The ECO layout is the tape-out database, and it is built so that a later
 revision can change the function in metal alone. It carries spare cells and
 a register that tells software which metal revision it is.
 
-REVISION (ring address 0x03, Interface, Ring registers) reads 0x10 in this
-release. Each of its eight bits is a net joined to one cell of a pair of tie
+REVISION (ring address 0x03, Interface, Ring registers) reads 0x11 in
+release 1.4, metal revision 1. Each of its eight bits is a net joined to one cell of a pair of tie
 cells, ``u_ring.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
 ``u_ring.u_revision.g_bit[i].u_low`` (``TIELOx1``), which abut in one row
-beside the ring node's spare group. Today bit 4 is on its ``u_high`` and the
-others on their ``u_low``. To count a metal revision, move the net of each
-bit that changes to the other cell of its pair, for example bit 0 to
-``g_bit[0].u_high`` for metal revision 1.
+beside the ring node's spare group. In metal revision 1 bits 4 and 0 are on
+their ``u_high`` and the others on their ``u_low``. To count a metal
+revision, move the net of each bit that changes to the other cell of its
+pair, for example bits 1 and 0 for metal revision 2 (0x12).
 
 The spare cells stand in 52 groups that ``flow/spares.csv`` lists with
 their centres and kinds, so that every point of the standard-cell area is
@@ -522,6 +522,56 @@ that ``rst_n`` must clear comes from the synchronized reset of the domain
 constraints bound their paths at 1 ns and check no hold on them. ``make
 check-spares`` and ``make check-eco-spares`` count every spare and check its
 connections.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.4 hands over metal revision 1 of the ECO layout. It adds STATUS
+bit 4, ``drain_wait`` (Interface, Ring registers), from 17 spares in four
+groups, and moves REVISION bit 0 to its tie-high cell. No cell was added,
+removed, moved or resized, and only metal from M1 pin access to M7 changed
+(the run record of metal revision 1 lists the masks). The views, pins,
+abstract and timing arcs of the ports are those of release 1.3, apart from
+the timing views' figures. The spares left in the four groups that the
+change used are these. The other 48 groups are complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used
+     - left
+   * - g14
+     - ``inv1``, ``inv3``, one ``nor2``, ``oa21``, one ``flop``
+     - ``buf2``, ``buf4``, two ``nand2``, one ``nor2``, ``ao21``, ``ao22``,
+       ``xor2``, ``xnor2``, the tie cells, one ``flop``
+   * - g09
+     - one ``flop``
+     - every gate and tie cell, one ``flop``
+   * - ring
+     - ``inv1``, one ``nand2``, ``ao21``, ``oa21``, ``ao22``, one
+       ``ring_flop``
+     - ``inv3``, ``buf2``, ``buf4``, one ``nand2``, two ``nor2``, ``xor2``,
+       ``xnor2``, the tie cells, three ``ring_flop``
+   * - g00
+     - ``inv1``, one ``nand2``, one ``nor2``, ``ao21``, ``ao22``
+     - ``inv3``, ``buf2``, ``buf4``, one ``nand2``, one ``nor2``, ``oa21``,
+       ``xor2``, ``xnor2``, the tie cells
+
+837 of the 854 spares remain. Near the ring node and the crossings only
+one AO21, no AO22 and three ``ring_clk`` flops are left, so a second STATUS
+bit there takes its AO cells from groups 40 um or more away.
+
+A later change starts from metal revision 1's final DEF, not from the ECO
+layout. Write its connections as a new change script beside
+``flow/metal_rev1.tcl``, with its list of spares and, for new registers, the
+map from the RTL's register names to the spare flops, and point
+``BASE_ECO_RESULTS`` in ``flow/metal.mk`` at the revision it changes. The
+script refuses a spare whose inputs are no longer held, so a spare that
+revision 1 used cannot be taken again by mistake.
+
+Timing of a spare
+~~~~~~~~~~~~~~~~~
 
 A spare gate in series on a path adds about 100 ps at SS with the late kit,
 so the lanes' result and product paths, which keep less than 80 ps, cannot

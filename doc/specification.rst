@@ -377,6 +377,13 @@ each, so the grid is the same as without it. It holds 93 M5 tracks at the
 0.048 um pitch. The block assumes that the monitor needs at most 16 signal
 wires, so the corridor has room for them at twice the minimum pitch.
 
+.. image:: images/mxe_corridor.png
+   :alt: M5 from the keep-out to the north edge, run route-mc8
+
+The picture shows M5 alone from the keep-out (bottom) to the north edge in
+run route-mc8. The corridor's blockage, free of block wires, runs between
+two pairs of supply straps over the back of an SRAM.
+
 The north edge was chosen because it has no pins and the corridor crosses
 mostly the back of an SRAM, where M5 was unused. In route-mc6e, before the
 corridor existed, block wires took 404 um of M5 in the corridor's band to
@@ -681,6 +688,15 @@ Ring registers), whose bits come from pairs of tie cells in
 ``mxe_revision``. Nothing else in the RTL changed, and the testbench changed
 by additions only (see the run record of release 1.3).
 
+Release 1.4 changed the RTL a second time, at commit d0c13d8, for its metal
+revision: software could not see that the quantizer drains the coefficient
+buffers more slowly than the engine fills them. STATUS gained bit 4,
+``drain_wait``, and REVISION reads 0x11 (Interface, Ring registers). The
+change touches ``mxe_issue``, ``mxe``, ``mxe_cdc_status`` and ``mxe_ring``,
+and it is made in the layout by metal alone (Metal revision 1). The
+testbench changed by additions, apart from the REVISION value (see the run
+record of metal revision 1).
+
 Sign-off
 --------
 
@@ -711,6 +727,21 @@ change, with SRAMs, pins, outline, keep-out and every spare cell unchanged.
 The ECO layout is the tape-out database, so it is the base of any later
 metal-only change. ``mxe_eco`` has the
 same limits and a ``[frozen]`` table against the first close.
+
+The kit's FF Liberty of the RVT simple cells (``SIMPLE_RVT_FF``, a newer
+file than the SS and TT ones) gives every ``XOR2``, ``XNOR2`` and ``HAxp5``
+input a third timing arc with no condition, beside the two conditional arcs
+that the SS and TT files have. A session that reads SS first and then FF
+drops that arc (STA-1122 in the flow's and the ECO's logs), while sign-off,
+which reads one corner at a time, keeps it. The late kit copies the file
+unchanged, so the cause is in the installed kit and not in the project's
+script. Hold through these cells is still timed at FF by both conditional
+arcs. In a trial timing of the ECO layout at FF (the flow's SDC, not a
+sign-off run), 191 of the 1,227 hold endpoints through these cells moved by
+up to 10.6 ps between the two ways of reading, and the worst of them stayed
+at 57.0 ps. A metal change
+therefore times such a spare at sign-off only, and metal revision 1 uses
+none.
 
 Spare cells
 -----------
@@ -858,178 +889,25 @@ next flop in the chain, and it keeps that connection, so the scan chains do
 not change. An OR of two signals is an AO21 with both A inputs on one net,
 and an AND is an OA21 whose A2 stays on the group's tie-low net.
 
-The first example adds STATUS bit 4, ``drain_wait``. It is set while a COMMIT
-is in DEC and the other coefficient buffer is still draining or an earlier
-COMMIT has not reached write-back, and only ``rst_n`` clears it. It
-tells software that the quantizer drains more slowly than the encoder fills
-the buffers. In the RTL, ``mxe_issue`` sets ``sticky[3]`` with
-``dec_valid && commit_wait``, and ``sticky``, ``main_holding``,
-``ring_sticky`` and ``status_sticky`` widen to four bits in ``mxe``,
-``mxe_cdc_status`` and ``mxe_ring``. The STATUS read value becomes
-``{3'd0, status_sticky[3], configured, status_sticky[2:0]}``, and the
-interface names bit 4 (Interface, Ring registers). The bit takes the path of
-the other three sticky bits: a sticky flop in the main domain, a holding
-flop that loads while the handshake is idle, a ring-side flop that takes the
-held copy on ``ring_capture``, and a term in the read multiplexer. It maps to
-three flops and 14 gates:
+The first example adds STATUS bit 4, ``drain_wait``, and was made as metal
+revision 1 in release 1.4 (Metal revision 1 below). It is set while a legal
+COMMIT waits in DEC for the drain or for an earlier COMMIT, and only
+``rst_n`` clears it. It tells software that the quantizer drains more slowly
+than the engine fills the buffers. In the RTL, ``mxe_issue`` sets
+``sticky[3]`` with ``dec_legal && commit_wait``, and ``sticky``,
+``main_holding``, ``ring_sticky`` and ``status_sticky`` widen to four bits.
+The bit takes the path of the other three sticky bits: a sticky flop in the
+main domain, a holding flop that loads while the handshake is idle, a
+ring-side flop that takes the held copy on ``ring_capture``, and a term in
+the read multiplexer. It maps to three flops and 14 gates, which the
+section below lists as they were routed.
 
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - group
-     - function
-     - joins the netlist at
-     - um
-   * - ``spare_g14_nor2_0``
-     - g14
-     - ``commit_wait``
-     - ``_11373_`` (not COMMIT, from ``_42823_``) and ``_40100_`` (no drain
-       and no COMMIT in flight, from ``_70370_``)
-     - 27.5, 14.2
-   * - ``spare_g14_ao21_0``
-     - g14
-     - sets the bit on ``dec_valid`` and ``commit_wait``
-     - ``_11356_`` (``dec_valid``, from ``_42806_``)
-     - 33.2
-   * - ``spare_g14_nand2_0``
-     - g14
-     - clears the bit on the synchronized ``rst_n``
-     - a buffer of the main reset beside the group (``net2268``)
-     - 0.7
-   * - ``spare_g14_flop_1``
-     - g14
-     - sticky bit, stores its complement, QN is the bit
-     - 
-     - 
-   * - ``spare_g14_buf4_0``
-     - g14
-     - drives the bit to the crossing
-     - 
-     - 172 to its loads
-   * - ``spare_g09_flop_1``
-     - g09
-     - holding register, QN is its complement
-     - 
-     - 32 to 39 to its gates
-   * - ``spare_ring_inv1_0``
-     - ring
-     - holding register value
-     - 
-     - 
-   * - ``spare_ring_ao22_0``
-     - ring
-     - loads the holding register on ``main_start``
-     - ``_12679_`` (``main_start``, from ``_44120_``) and ``_12680_`` (its
-       inverse, from ``_44121_``)
-     - 12.0, 12.2
-   * - ``spare_ring_xnor2_0``
-     - ring
-     - sticky bit differs from the holding register
-     - 
-     - 
-   * - ``spare_g00_ao21_0``
-     - g00
-     - adds the difference to the send condition
-     - ``_09467_`` (QN of ``main_sent``), drives input C of ``_44119_``
-     - 16.0, 16.3
-   * - ``spare_g00_inv3_0``
-     - g00
-     - inverse of ``ring_capture``
-     - ``_12665_`` (``ring_capture``, from ``_44106_``)
-     - 14.7
-   * - ``spare_ring_ring_flop_0``
-     - ring
-     - ring-side register on ``ring_clk``, stores its complement, QN is the
-       bit
-     - 
-     - 
-   * - ``spare_g00_inv1_0``
-     - g00
-     - inverse of the ring-side bit
-     - 
-     - 
-   * - ``spare_g00_ao22_0``
-     - g00
-     - takes the holding register's QN on ``ring_capture``
-     - ``_12665_``
-     - 17.9, 31.7 from the holding flop
-   * - ``spare_g00_nand2_0``
-     - g00
-     - STATUS read at the data byte
-     - ``_12578_`` (read strobe, from ``_44027_``) and ``_12584_`` (address
-       0x02, from ``_44033_``)
-     - 10.8, 12.2
-   * - ``spare_g00_nor2_0``
-     - g00
-     - read term with the ring-side bit
-     - 
-     - 
-   * - ``spare_ring_ao21_0``
-     - ring
-     - adds the term to bit 4 of the read value, gated by the ring reset
-     - ``net2322`` (ring reset buffer) and ``_12636_`` (from ``_44080_``),
-       drives input A1 of ``_44081_``
-     - 13.2, 17.9, 18.1
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - uses
-     - holds
-   * - g14
-     - 1 ``flop``, 1 ``nand2``, 1 ``nor2``, 1 ``ao21``, 1 ``buf4``
-     - 2, 2, 2, 1, 1
-   * - g09
-     - 1 ``flop``
-     - 2
-   * - ring
-     - 1 ``ring_flop``, 1 ``inv1``, 1 ``ao22``, 1 ``ao21``, 1 ``xnor2``
-     - 4, 1, 1, 1, 1
-   * - g00
-     - 1 ``inv1``, 1 ``inv3``, 1 ``ao22``, 1 ``ao21``, 1 ``nand2``,
-       1 ``nor2``
-     - 1, 1, 1, 1, 2, 2
-
-Two existing pins move: input C of ``_44119_`` from ``_09467_`` to the AO21
-in g00, and input A1 of ``_44081_`` from ``_12636_`` to the AO21 in the ring
-group. Every other connection taps an existing net.
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - slack before (ps)
-     - slack after (ps)
-   * - event to the sticky flop
-     - 
-     - 566
-   * - sticky flop through ``_44119_`` and ``main_start`` to the holding flop
-     - 603
-     - 230
-   * - worst path into the holding flop
-     - 
-     - 176
-   * - holding flop to the ring-side flop, against the 1000 ps bound
-     - 
-     - 733
-   * - decode through ``_42831_``
-     - 130
-     - 123
-
-The event's taps in g14 are 14 to 33 um long, and the ``dec_valid`` tap is
-longer than 30 um because the event's nets lie 23 um apart. The 27 um tap on
-``_11373_`` loads an INVx1 and costs 7 ps on the decode path. The wire from
-g14 to the crossing is 172 um, the distance between the issue unit and the
-crossing, which the 30 um rule does not cover, and the group's BUFx4 drives
-it. The holding flop lies 47 um from the crossing because the groups around
-the crossing have no flops on ``clk``. The block's worst slack does not
-change, and no slew, load or fanout limit is broken. No connection needs a
-new port, and the max_delay between the two clocks covers the new crossing
-path without a new constraint. A sticky bit set by an event outside the
-block, or shown on a new output, cannot be made in metal, because it needs a
-new pin.
+The plan first made on the placed layout tapped ``dec_valid`` and a net that
+routing later renamed, and took the change compare from an XNOR2. On the ECO
+layout the legal flag is ``net5609`` (``dec_valid`` and no illegal check),
+the wait is ``net5664``, and the compare is built from a NAND2 and an OA21,
+because hold through the kit's XOR2 and XNOR2 cells is timed differently
+when two corners are loaded (Kit update).
 
 The second example makes SAD with ``coef_imm`` set illegal, which keeps that
 encoding free for a later SAD against an immediate. In ``mxe_issue``,

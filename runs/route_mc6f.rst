@@ -261,7 +261,8 @@ driver by 1.3 ps at FF (report line below), while at SS it leads by 7 to 26
 ps. Without the swap it led by 43.7 ps at SS, and every delay cell adds at
 least 7.9 ps at FF, so no single change fits this SRAM's window at both
 corners. Hold on its inputs passes sign-off at every corner. The miss is
-listed in the README. In eco-mc6f the leads are -1 to 41 ps.
+an open item of release 1.1 (Release history, Release 1.1). In eco-mc6f
+the leads are -1 to 41 ps.
 
 .. code-block:: text
 

@@ -31,3 +31,19 @@ mxe_eco,setup_slack_ns,0.043112
 mxe_eco,synth_cells,40337
 mxe_eco,timed_endpoints,42776
 mxe_eco,wire_length_um,692250
+mxe_metal,bench_bypass_issue_cycles,1
+mxe_metal,bench_reference_latency_cycles,4
+mxe_metal,bench_row_ops_per_cycle,1
+mxe_metal,cell_area_um2,7999.4
+mxe_metal,core_area_um2,46294.4
+mxe_metal,die_area_um2,48212
+mxe_metal,excepted_endpoints,528
+mxe_metal,exceptions,10
+mxe_metal,hold_slack_ns,0.007465
+mxe_metal,max_delays_ns,1
+mxe_metal,period_ns,1
+mxe_metal,power_mw,142.269
+mxe_metal,setup_slack_ns,0.043112
+mxe_metal,synth_cells,39762
+mxe_metal,timed_endpoints,42782
+mxe_metal,wire_length_um,692775
