@@ -92,7 +92,7 @@ metal: $(METAL_RESULTS)/6_final.gds
 signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH)
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_metal.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/metal; \
 	status=$$?; \
-	$(MAKE) check-metal || exit 1; \
+	$(MAKE) check-metal metal-paths || exit 1; \
 	exit $$status
 
 # The changed RTL synthesized with the late kit, whose Liberty lacks the banned cells, as the
