@@ -532,8 +532,17 @@ groups, and moves REVISION bit 0 to its tie-high cell. No cell was added,
 removed, moved or resized, and only metal from M1 pin access to M7 changed
 (the run record of metal revision 1 lists the masks). The views, pins,
 abstract and timing arcs of the ports are those of release 1.3, apart from
-the timing views' figures. The spares left in the four groups that the
-change used are these. The other 48 groups are complete.
+the timing views' figures.
+
+.. image:: images/mxe_metal_rev1.png
+   :alt: spares and nets of metal revision 1
+
+The picture (``make picture-metal``) shows the 17 spares that the change
+uses in red, the 35 nets that it routed in blue, and the other spares as in
+the picture above. The sticky bit's wire runs 175 um from g14, beside the
+issue unit, to the crossing near the south edge. The spares left in the
+four groups that the change used are these. The other 48 groups are
+complete.
 
 .. list-table::
    :header-rows: 1

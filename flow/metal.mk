@@ -292,3 +292,17 @@ check-metal-splice-case:
 	done < $(SPLICE_CASE)/expected_failures.txt; \
 	if [ $$missed -ne 0 ]; then exit 1; fi; \
 	echo "$@: PASS, the good change was spliced and both bad ones refused"
+
+# Picture of the change: the spares it uses in red and the nets it routed in blue
+METAL_PICTURE := $(METAL_WORK)/mxe_metal.png
+BASE_FLOORPLAN := $(BASE_DIR)/build/flow/floorplan/mxe_floorplan.tcl
+
+.PHONY: picture-metal
+
+picture-metal: $(METAL_PICTURE)
+
+$(METAL_PICTURE): $(METAL_RESULTS)/6_final.def $(METAL_LIST) $(FLOW_ROOT)/scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/spare_picture.py $< --output $@ \
+		--used $(METAL_LIST) --nets $(METAL_CHANGES)/changed_nets.txt \
+		--keepout $$(sed -n 's/^set ::mxe_keepout {\(.*\)}/\1/p' $(BASE_FLOORPLAN)) \
+		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef

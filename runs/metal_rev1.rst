@@ -175,7 +175,8 @@ unchanged. Routing took 12 s and left no violation. The nets changed
      - 4.9 to 17.0, 5.3 to 16.6
      - M2 to M4
 
-In all, 674.9 um of wire, 178 vias, no cell. The mask comparison
+In all, 674.9 um of wire, 178 vias, no cell. The integration notes show
+the change's spares and nets (Metal changes, Metal revision 1). The mask comparison
 (``make mask-diff``, ECO GDS against the metal revision's) found 12 layers
 changed, M2 to M7 and V1 to V6, and no base layer; M1, V0, M8, M9 and their
 vias are unchanged:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the spare cells in a layout: SRAMs, keep-out, spare groups and the revision pairs."""
+"""Picture of the spare cells in a layout: SRAMs, keep-out, spare groups and the revision pairs, and
+for a metal change the spares it uses and the nets it routed."""
 
 import argparse
 import re
@@ -15,6 +16,8 @@ COLOURS = {
     "gate": 0x40c040,
     "flop": 0xe0a020,
     "revision": 0xe040e0,
+    "wire": 0x2020d0,
+    "used": 0xd02020,
 }
 
 
@@ -33,6 +36,34 @@ def read_def(path):
         name, master, x, y = match.groups()
         components.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale))
     return [int(v) / scale for v in die.groups()], components
+
+
+def read_wires(path, names):
+    """Centre lines of the routed segments of the named nets, in um."""
+    text = open(path).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.find("\nNETS ")
+    end = text.find("END NETS", start)
+    segments = []
+    found = set()
+    for match in re.finditer(r"^    - (\S+)(.*?);\n", text[start:end], re.M | re.S):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for statement in re.split(r"\+ ROUTED|\n\s+NEW", match.group(2))[1:]:
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement)
+            x = y = None
+            for px, py in points:
+                nx = x if px == "*" else int(px) / scale
+                ny = y if py == "*" else int(py) / scale
+                if x is not None and (nx, ny) != (x, y):
+                    segments.append((x, y, nx, ny))
+                x, y = nx, ny
+    missing = names - found
+    if missing:
+        sys.exit(f"spare_picture: FAIL, {path} lacks the nets {', '.join(sorted(missing))}")
+    return segments
 
 
 def read_sizes(paths):
@@ -55,7 +86,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF files")
     parser.add_argument("--keepout", nargs=4, type=float, required=True, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="list of the spares that a metal change uses")
+    parser.add_argument("--nets", help="list of the nets that a metal change routed")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split(",")[0] for line in open(args.used)
+                if line.strip() and not line.startswith("#") and not line.startswith("spare,")}
+    nets = {line.strip().replace("\\", "") for line in open(args.nets) if line.strip()} if args.nets else set()
 
     die, components = read_def(args.def_path)
     sizes = read_sizes(args.lef)
@@ -74,13 +112,21 @@ def main():
         width, height = sizes.get(master, (0.0, 0.0))
         if master.startswith("fakeram"):
             box("sram", x, y, x + width, y + height)
+        elif name in used:
+            box("used", x, y, x + width, y + height, grow=1.2)
+            spares += 1
         elif name.startswith("spare_"):
             kind = "flop" if master.startswith("SDF") else "gate"
             box(kind, x, y, x + width, y + height, grow=0.6)
             spares += 1
         elif name.startswith("u_ring.u_revision."):
             box("revision", x, y, x + width, y + height, grow=0.6)
-    print(f"spare_picture: {spares} spare cells and holders drawn")
+    print(f"spare_picture: {spares} spare cells and holders drawn, {len(used)} of them used")
+    if nets:
+        segments = read_wires(args.def_path, nets)
+        for x1, y1, x2, y2 in segments:
+            box("wire", min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), grow=0.25)
+        print(f"spare_picture: {len(nets)} changed nets drawn in {len(segments)} segments")
 
     # Draw outlines for the die and the SRAMs, filled boxes for the rest
     view = lay.LayoutView()
