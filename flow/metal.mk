@@ -113,8 +113,8 @@ $(METAL_SYNTH): $(METAL_SYNTH_RAW) $(METAL_REGISTERS) $(FLOW_ROOT)/scripts/metal
 metal-synth: $(METAL_SYNTH)
 
 # Own checks of the metal revision: scan shift and trace with the first close's chains, keep-out and
-# corridor, banned cells, the spares against the change's list, the SRAM clock window and the masks
-# that differ from the base. Sign-off proves the netlist equal to the changed RTL.
+# corridor, banned cells, the spares against the change's list, the SRAM clock window, equivalence
+# with the changed RTL and the masks that differ from the base
 METAL_DEF := $(METAL_RESULTS)/6_final.def
 METAL_CHECKS := $(BUILD)/checks/metal
 METAL_GDS_REPORT := $(METAL_CHECKS)/mask_diff.csv
@@ -123,7 +123,7 @@ METAL_GDS_REPORT := $(METAL_CHECKS)/mask_diff.csv
 	check-metal-window check-metal-equiv mask-diff views-metal
 
 check-metal: check-metal-scan check-metal-keepout check-metal-banned check-metal-spares check-metal-window \
-	mask-diff
+	check-metal-equiv mask-diff
 
 check-metal-scan:
 	$(MAKE) check-scan CHECKS_DIR=$(METAL_CHECKS) SCAN_DEF=$(METAL_DEF) \
@@ -145,11 +145,16 @@ check-metal-window:
 	$(MAKE) clock-tree check-sram-window CLOCK_RESULTS=$(METAL_RESULTS) CLOCK_OUT=$(METAL_CHECKS)/clock_tree \
 	  VIEW_LIB_DIR=$(KIT_LATE_LIB) SRAM_WINDOW_DIR=$(METAL_CHECKS)/clock_tree
 
-# The project's own proof of the metal netlist against the changed RTL. It ended undecided (exit 2)
-# with and without synthesis hints, and with the resets named, so check-metal leaves it out
+# The project's own proof of the metal netlist against the changed RTL. The proof pairs registers by
+# name, so a copy of the netlist gives the spare flops the names of the registers that they hold, and
+# the hints come from the synthesis of the changed RTL.
+METAL_EQUIV_DIR := $(METAL_CHECKS)/equiv_netlist
+
 check-metal-equiv:
-	$(MAKE) equiv-final FINAL_DEF=$(METAL_DEF) FINAL_NETLIST=$(METAL_CHECKS)/equiv_netlist/$(TOP).v \
-	  EQUIV_FINAL_DIR=$(BUILD_REAL)/equiv/metal EQUIV_FINAL_STAGES=$(METAL_SYNTH_DIR)/stages
+	$(call require_file,$@,$(METAL_SYNTH_RAW),run make metal-synth)
+	$(call write_layout_netlist,$(METAL_DEF),$(METAL_EQUIV_DIR)/layout.v)
+	@$(PYTHON) scripts/metal_registers.py --reverse --map $(METAL_REGISTERS) $(METAL_EQUIV_DIR)/layout.v $(METAL_EQUIV_DIR)/$(TOP).v
+	$(call run_equivalence,$(BUILD_REAL)/equiv/metal,$(METAL_EQUIV_DIR)/$(TOP).v,$(METAL_SYNTH_DIR)/stages,scan_out,scan_en=0)
 
 # Layer by layer against the base's GDS; a base layer that differs fails
 MASK_BEFORE ?= $(BASE_ECO_RESULTS)/6_final.gds
