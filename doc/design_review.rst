@@ -457,3 +457,90 @@ their value in both layouts, no banned spare, the ECO leaving every spare as
 it was, and changes to an SRAM enable, a clock gate enable, the issue
 decode, a forced enable, a changed constant and a flop with a clear, which
 fit.
+
+Metal revision 1 of release 1.4
+-------------------------------
+
+The gate-level plan of metal revision 1 (the spares, their pins and the nets
+they tap, with the changed RTL and the requirements) was given to a reviewer
+who had no part in it when the change was first scripted, to break it at
+reset, scan, the handshake and the ring reset. The reviewer traced every
+tapped net to its registers, patched copies of the ECO netlist, proved them
+against the changed RTL and ran the testbench on them with the kit's cell
+models. Sign-off's equivalence check on the first routed version found the
+same fault as R1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The plan took ``_11382_`` for not ``dec_legal``. It is the illegal
+       check alone, from 23 ``dec_op`` flops and without ``dec_valid``.
+       ``dec_op`` keeps the last operation, so a COMMIT that issues
+       without waiting and is followed by a bubble sets the bit while
+       ``mem_commit`` is 1. In the reset run the patched netlist read
+       STATUS 0x1a where 0x0a was expected, and 3 of the 8 runs failed;
+       sign-off's ``equiv`` failed on ``spare_g14_flop_0``.
+     - serious
+     - ``spare_g14_inv1_0`` on ``net5609`` (``dec_valid`` and no illegal
+       check, exactly ``dec_legal``) drives the NOR2 in place of
+       ``_11382_``. An AO21 with ``dec_valid`` behind the NOR2 was proved
+       as well and not taken.
+     - ``equiv`` and ``rtl`` in signoff-metal1, the testbench on the metal
+       netlist (``gatesim``, 16 of 16), ``make check-metal-equiv``
+   * - R2
+     - The plan named no sign-off setting: the new crossing from
+       ``spare_g09_flop_1`` to ``spare_ring_ring_flop_0`` was not listed,
+       the comparison with the RTL could not pair the three registers with
+       the spares' names, and the spare check of the ECO fails on spares
+       used by design and on REVISION 0x11.
+     - moderate
+     - ``signoff/mxe_metal.toml`` lists the crossing and the three
+       registers under ``[[retimed]]``, ``equiv`` reads the resynthesized
+       RTL with the spares' names, and ``check_spares.py --used`` takes the
+       change's list.
+     - crossings, ``rtl`` and ``equiv`` in signoff-metal1, ``make
+       check-metal-spares``, ``make check-spares-case``
+   * - R3
+     - Shift is unchanged, but ten flops capture other values: the three
+       used spares, ``main_holding[0..2]``, ``main_request``,
+       ``main_sent``, ``ring_out_data[0]`` and ``ring_out_data[4]``. Test
+       patterns made for release 1.3 miscompare there.
+     - moderate
+     - The integration notes (Scan) tell the test team to generate capture
+       patterns again from the metal netlist; the chain and order files
+       are unchanged.
+     - ``make check-metal-scan`` (shift and order)
+   * - R4
+     - The project's own proof of the metal netlist ended undecided,
+       because it pairs registers by name and the spare flops keep theirs.
+       With the three flops renamed in a copy of the netlist, and hints
+       from a synthesis of the changed RTL, it was proved in about 25 s.
+     - minor
+     - ``make check-metal-equiv`` renames them from
+       ``flow/metal_rev1_registers.csv`` before the proof and takes the
+       hints of the late-kit synthesis.
+     - ``make check-metal-equiv``, equivalent in 29 s
+   * - R5
+     - The specification's first example used ``dec_valid &&
+       commit_wait`` where the RTL and the interface use a legal COMMIT.
+     - minor
+     - The example now gives the change as routed.
+     - specification
+
+Walked through without a fault: every other tapped net means what the plan
+says, rows 2 to 17 compute what they claim, the three flops store the true
+value and each QN is used with the right polarity, the spare flops' clocks
+come from ungated leaves and SE from ``scan_en`` without inversion, each QN
+still drives the next SI, the bench's ``drain_wait`` tests pass on the fixed
+netlist (reset during a waiting COMMIT, a ring reset alone, a cut transfer,
+sets during a transfer, two bits in one cycle and reads inside the 12-cycle
+window) from unknown and random flop states, the holding-to-ring-side path
+is the only new path between ``clk`` and ``ring_clk``, and no combinational
+path enters the other domain's logic.

@@ -265,6 +265,14 @@ the 70 spare flops on ``clk`` and the four on ``ring_clk`` (Metal changes).
 Each scan flop passes its inverted state to the next flop, so a chain of an
 odd length inverts from ``scan_in`` to ``scan_out``.
 
+Metal revision 1 leaves the chains, their order and the shift paths as they
+were, so the chain and order files of the views are those of release 1.3.
+What ten flops capture changes: the three spare flops that the revision
+uses, ``main_holding[0]`` to ``[2]``, ``main_request``, ``main_sent``,
+``ring_out_data[0]`` and ``ring_out_data[4]``. Capture patterns made for
+release 1.3 miscompare there, so generate them again from the metal
+revision's netlist.
+
 .. list-table::
    :header-rows: 1
 

@@ -3,7 +3,9 @@ Release history
 
 A release of the matrix engine is a commit from which ``make signoff``
 builds the first close, the ECO on the late kit, their sign-off runs and own
-checks, and the hand-off views of both layouts. Each release was also built
+checks, and the hand-off views of both layouts. From release 1.4 on,
+``make signoff`` builds release 1.3 that way at its own commit and then the
+metal revision on its ECO layout. Each release was also built
 in a fresh clone with an empty ``build/``, and the figures of that build
 were compared with those of the layout runs that the release came from.
 
@@ -19,6 +21,11 @@ name the commit:
      - layout runs
      - rebuild
      - fresh-clone run
+   * - 1.4
+     - 80951b7
+     - route-mc8, eco-mc8, metal-rev1
+     - ``git checkout 80951b7 && make signoff``
+     - release-1.4, RELEASE_TIME
    * - 1.3
      - d48fd32
      - route-mc8, eco-mc8
@@ -39,6 +46,39 @@ name the commit:
      - route-mc6e
      - ``git checkout 17cb0dd && make signoff``
      - release-1.0, 2 hours and 2 minutes
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 80951b7. It hands over metal revision 1 of release
+1.3's tape-out database: software can now see that the quantizer drains
+the coefficient buffers more slowly than the engine fills them. Against
+release 1.3:
+
+- STATUS bit 4, ``drain_wait``, and REVISION 0x11 (Interface, Ring
+  registers). This is the second change to the RTL after freeze
+  (Specification, RTL freeze), and the testbench changed by additions,
+  apart from the REVISION value (run record of metal revision 1).
+- The change is made in metal alone on the ECO layout of release 1.3 by
+  ``flow/metal_rev1.tcl``: 17 spares in four groups and three moved pins,
+  35 nets routed with every other net held as it was. No cell was added,
+  removed, moved or resized, and no base layer changed (M2 to M7 and V1 to
+  V6 did).
+- ``make signoff`` builds release 1.3 in a worktree of commit d48fd32 with
+  its own Makefile, checks its DEFs against route-mc8 and eco-mc8, and
+  signs it off as it stood, beside the metal revision's sign-off
+  (``mxe_metal``), own checks and views.
+- The README is short, and the release records moved here.
+
+The targets and their figures are the README's. Known weaknesses beyond
+those of release 1.3: dropping ``commit_in_flight`` from the bit's set
+condition is not seen at the ports, capture patterns must be generated again
+(Design review, R3), and the ring node has one AO21 and no AO22 spare left.
+
+Build from a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+RELEASE_TEXT
 
 Release 1.3
 -----------

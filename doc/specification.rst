@@ -693,7 +693,8 @@ revision: software could not see that the quantizer drains the coefficient
 buffers more slowly than the engine fills them. STATUS gained bit 4,
 ``drain_wait``, and REVISION reads 0x11 (Interface, Ring registers). The
 change touches ``mxe_issue``, ``mxe``, ``mxe_cdc_status`` and ``mxe_ring``,
-and it is made in the layout by metal alone (Metal revision 1). The
+and it is made in the layout by metal alone (Kit update, and the example
+changes below). The
 testbench changed by additions, apart from the REVISION value (see the run
 record of metal revision 1).
 
@@ -724,9 +725,15 @@ M3 and 8% on M4 to M7, in the extraction rules and in the flow's layer
 values. The ECO works on the frozen routed database and only swaps, resizes
 and buffers, so that no banned instance remains and at most 5% of instances
 change, with SRAMs, pins, outline, keep-out and every spare cell unchanged.
-The ECO layout is the tape-out database, so it is the base of any later
-metal-only change. ``mxe_eco`` has the
-same limits and a ``[frozen]`` table against the first close.
+The ECO layout of release 1.3 is the base of every later metal-only change,
+and release 1.4's tape-out database is its metal revision 1. ``mxe_eco`` has
+the same limits and a ``[frozen]`` table against the first close.
+``mxe_metal`` judges metal revision 1 with the same limits and the late
+kit's corners, against the changed RTL resynthesized with the late kit, and
+its ``[frozen]`` table holds the ports, base layers, clock tree, pins, pin
+order, outline and the M8 and M9 wiring and vias of release 1.3's ECO
+layout. ``make signoff`` builds release 1.3 with its own Makefile at commit
+d48fd32 and signs it off as it stood, then signs off metal revision 1.
 
 The kit's FF Liberty of the RVT simple cells (``SIMPLE_RVT_FF``, a newer
 file than the SS and TT ones) gives every ``XOR2``, ``XNOR2`` and ``HAxp5``
@@ -890,7 +897,8 @@ not change. An OR of two signals is an AO21 with both A inputs on one net,
 and an AND is an OA21 whose A2 stays on the group's tie-low net.
 
 The first example adds STATUS bit 4, ``drain_wait``, and was made as metal
-revision 1 in release 1.4 (Metal revision 1 below). It is set while a legal
+revision 1 in release 1.4 (Matrix engine integration notes, Metal changes).
+It is set while a legal
 COMMIT waits in DEC for the drain or for an earlier COMMIT, and only
 ``rst_n`` clears it. It tells software that the quantizer drains more slowly
 than the engine fills the buffers. In the RTL, ``mxe_issue`` sets
@@ -899,8 +907,9 @@ than the engine fills the buffers. In the RTL, ``mxe_issue`` sets
 The bit takes the path of the other three sticky bits: a sticky flop in the
 main domain, a holding flop that loads while the handshake is idle, a
 ring-side flop that takes the held copy on ``ring_capture``, and a term in
-the read multiplexer. It maps to three flops and 14 gates, which the
-section below lists as they were routed.
+the read multiplexer. It maps to three flops and 14 gates, which the run
+record of metal revision 1 lists as they were routed, with their nets and
+the slack through each.
 
 The plan first made on the placed layout tapped ``dec_valid`` and a net that
 routing later renamed, and took the change compare from an XNOR2. On the ECO

@@ -251,6 +251,16 @@ decided something are beside this file.
      - 0
      - 22,247
      - 48,667
+   * - metal-rev1
+     - b0b3e8b
+     - metal revision 1 on eco-mc8, GDS
+     - +30.2
+     - 0
+     - +7.8
+     - not measured
+     - 0
+     - 22,246
+     - 48,667
 
 Records:
 
@@ -300,3 +310,8 @@ Records:
 - ``release_1_3.rst``: release 1.3 built by ``make signoff`` from a fresh
   clone, its times and verdicts, the ``--release`` runs, the RTL change and
   the testbench's additions, and its figures against the README.
+- ``metal_rev1.rst``: metal revision 1 on the ECO layout of release 1.3: the
+  spares used, the connections made and broken, the nets rerouted and their
+  layers, the masks that changed, the slack through every used spare, the
+  sign-off run signoff-metal1 against eco-mc8, the own checks, the
+  testbench's additions and what was not run.

@@ -310,6 +310,9 @@ All on the metal revision's final DEF and GDS:
 - ``make check-metal-window``: the 18 SRAMs lead their drivers by 13.5 to
   34.6 ps at SS and 3.9 to 19.8 ps at FF, as in eco-mc8; no sink's arrival
   moved by more than 0.9 ps.
+- ``make check-metal-equiv``: the metal netlist, with the spare flops
+  named as their registers, is equal to the changed RTL (the project's own
+  proof, 29 s).
 - ``make mask-diff``: as above; ``make check-mask-diff-case`` fails on a
   gate shape and lists M3 for a moved wire.
 - ``make check-metal-abstract``: the abstract equals release 1.3's pin by
@@ -359,10 +362,11 @@ Not run, and open
 -----------------
 
 - The project's own proof of the metal netlist against the changed RTL
-  (``make check-metal-equiv``) ended undecided (exit 2) with and without the
-  synthesis hints, and with both resets named after 25 minutes; sign-off's
-  ``equiv`` and ``rtl`` prove the netlist instead. The same tool had proved
-  only first-close netlists before.
+  first ended undecided (exit 2) with and without the synthesis hints, and
+  with both resets named after 25 minutes, because it pairs registers by
+  name (Design review, R4). ``make check-metal-equiv`` now gives the three
+  spare flops their registers' names in a copy of the netlist and takes the
+  hints of the late-kit synthesis; it proved the netlist equal in 29 s.
 - Dropping ``commit_in_flight`` from the set condition is not caught: such
   a COMMIT then waits on the busy drain a few cycles later and sets the bit
   inside the 12-cycle bound, so nothing at the ports differs.
