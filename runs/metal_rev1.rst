@@ -5,8 +5,10 @@ Run metal-rev1 changes the tape-out database of release 1.3 (run eco-mc8,
 commit d48fd32) in metal alone: STATUS gains bit 4, ``drain_wait``, and
 REVISION reads 0x11 (Interface, Ring registers). ``make metal`` ran on the
 flow of commit b0b3e8b, at four threads, from the ECO layout that release
-1.3's own Makefile built in a worktree of that commit; ``make check-base``
-found both of its DEFs equal to route-mc8's and eco-mc8's. Sign-off run
+1.3's own Makefile had built in the fresh clone of run release-1.3, linked
+in as the worktree's build folder; ``make check-base`` found both of its
+DEFs equal to route-mc8's and eco-mc8's. The fresh clone of release 1.4
+built the base again in its own worktree. Sign-off run
 signoff-metal1 is ``signoff run signoff/mxe_metal.toml --record`` on the
 result, at 12 threads.
 
@@ -113,7 +115,8 @@ AO21 in g00, ``_44081_/A1`` from ``_12636_`` to the AO21 in the ring group,
 and ``_44040_/A1`` from ``_12585_`` (``g_bit[0].u_low``) to ``_42594_``
 (``g_bit[0].u_high``), which sets REVISION bit 0. Every other connection
 joins a spare's input to an existing net, or a spare's output to a new net.
-The breaks are the 38 spare inputs taken off the tie-low nets of the four
+The breaks are the 35 spare inputs (32 gate inputs and three flop D pins)
+taken off the tie-low nets of the four
 groups and the three moved pins.
 
 The first routed version took the legal flag from ``_11382_``, which the
