@@ -294,6 +294,23 @@ buffers 0.12, spares 0.09, other standard cells 9.69. The spares, the 17
 used ones included, take 0.09 mW, nearly all of it at the flops' clock
 pins, as in eco-mc8.
 
+The XOR2 and XNOR2 arcs at FF
+----------------------------
+
+The ECO's log warned (STA-1122) that an arc from A to Y of the RVT
+``XOR2x1``, ``XNOR2x1`` and their x2 sizes was passed by when the FF
+Liberty was read after the SS one. The late kit copies those files byte for
+byte, and the flow's first-close logs, which read the installed kit, show
+the same warnings, so the cause is the installed kit and not
+``scripts/late_kit.py``. Its ``SIMPLE_RVT_FF`` file is a newer library than
+the SS and TT ones, and gives each input of these cells and of ``HAxp5`` a
+third timing arc with no condition beside the two conditional ones. A
+session with SS loaded first drops that arc (laypnr names A to Y only, the
+open timer B to Y as well); sign-off, which loads one corner at a time,
+keeps it. Hold through such a cell stays timed at FF by the two conditional
+arcs. Nothing was changed in the kit, and metal revision 1 uses no XOR2 or
+XNOR2 spare, so its hold is timed in full at sign-off and in the flow.
+
 Own checks
 ----------
 
