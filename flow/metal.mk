@@ -19,9 +19,14 @@ METAL_LOGS := $(METAL_WORK)/logs/asap7/mxe/$(METAL_VARIANT)
 METAL_CHANGES := $(METAL_WORK)/change
 METAL_LEFS := $(LAYOUT_LEFS)
 
-METAL_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The final stage reads the base's floorplan data and netlist, not this tree's, which a fresh
+# clone has not built
+BASE_FLOORPLAN := $(BASE_DIR)/build/flow/floorplan/mxe_floorplan.tcl
+BASE_NETLIST := $(BASE_DIR)/build/synth/mxe.v
+
+METAL_FLOW_MAKE = MXE_FLOORPLAN=$(BASE_FLOORPLAN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(METAL_WORK) FLOW_VARIANT=$(METAL_VARIANT) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(BASE_NETLIST) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	LIB_DIR=$(KIT_LATE_LIB) RCX_RULES=$(KIT_LATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(FLOW_DIR)/eco_layers.tcl
@@ -80,8 +85,9 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_CHANGES)/routed_changes.def $(FLOW_ROOT)/
 	cp $(BASE_ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 
 # Extraction, final reports and the final DEF with the late kit
+# The flow writes the final DEF before the project's final checks, so a failed stage removes it
 $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_fill.odb $(KIT_LATE)/setRC.tcl $(FINAL_HOOKS)
-	$(METAL_FLOW_MAKE) do-6_report
+	$(METAL_FLOW_MAKE) do-6_report || { rm -f $@; exit 1; }
 
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 	$(METAL_FLOW_MAKE) do-gds
