@@ -19,6 +19,14 @@ METAL_LOGS := $(METAL_WORK)/logs/asap7/mxe/$(METAL_VARIANT)
 METAL_CHANGES := $(METAL_WORK)/change
 METAL_LEFS := $(LAYOUT_LEFS)
 
+# The changed RTL synthesized with the late kit, whose Liberty lacks the banned cells, as the
+# reference of the metal revision's equivalence. Its new registers take the names of the spare
+# flops that hold them, so that the proof pairs them.
+METAL_SYNTH_DIR := $(METAL_WORK)/synth
+METAL_SYNTH_RAW := $(METAL_SYNTH_DIR)/rtl/mxe.v
+METAL_SYNTH := $(METAL_SYNTH_DIR)/mxe.v
+METAL_REGISTERS := $(FLOW_DIR)/metal_rev1_registers.csv
+
 # The final stage reads the base's floorplan data and netlist, not this tree's, which a fresh
 # clone has not built
 BASE_FLOORPLAN := $(BASE_DIR)/build/flow/floorplan/mxe_floorplan.tcl
@@ -94,21 +102,7 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 
 metal: $(METAL_RESULTS)/6_final.gds
 
-# Sign-off of the metal revision, with the checks that sign-off does not make
-signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH)
-	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_metal.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/metal; \
-	status=$$?; \
-	$(MAKE) check-metal metal-paths || exit 1; \
-	exit $$status
-
-# The changed RTL synthesized with the late kit, whose Liberty lacks the banned cells, as the
-# reference of the metal revision's equivalence. Its new registers take the names of the spare
-# flops that hold them, so that the proof pairs them.
-METAL_SYNTH_DIR := $(METAL_WORK)/synth
-METAL_SYNTH_RAW := $(METAL_SYNTH_DIR)/rtl/mxe.v
-METAL_SYNTH := $(METAL_SYNTH_DIR)/mxe.v
-METAL_REGISTERS := $(FLOW_DIR)/metal_rev1_registers.csv
-
+# Synthesis of the changed RTL, and the copy with the spare flops' names
 $(METAL_SYNTH_RAW): SLOW_LIBS = $(filter-out $(MACRO_LIBS),$(call eco_libs,SS))
 $(METAL_SYNTH_RAW): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_LATE)/setRC.tcl
 	$(call run_synthesis,$@,$(METAL_SYNTH_DIR)/stages,$(METAL_SYNTH_DIR)/reports,$(METAL_SYNTH_DIR)/synth.log)
@@ -117,6 +111,13 @@ $(METAL_SYNTH): $(METAL_SYNTH_RAW) $(METAL_REGISTERS) $(FLOW_ROOT)/scripts/metal
 	$(PYTHON) $(FLOW_ROOT)/scripts/metal_registers.py --map $(METAL_REGISTERS) $< $@
 
 metal-synth: $(METAL_SYNTH)
+
+# Sign-off of the metal revision, with the checks that sign-off does not make
+signoff-metal: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH)
+	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe_metal.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/metal; \
+	status=$$?; \
+	$(MAKE) check-metal metal-paths || exit 1; \
+	exit $$status
 
 # Own checks of the metal revision: scan shift and trace with the first close's chains, keep-out and
 # corridor, banned cells, the spares against the change's list, the SRAM clock window, equivalence
