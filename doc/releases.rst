@@ -22,10 +22,10 @@ name the commit:
      - rebuild
      - fresh-clone run
    * - 1.4
-     - 80951b7
+     - 6c8a6af
      - route-mc8, eco-mc8, metal-rev1
-     - ``git checkout 80951b7 && make signoff``
-     - release-1.4, RELEASE_TIME
+     - ``git checkout 6c8a6af && make signoff``
+     - release-1.4, 1 hour and 41 minutes
    * - 1.3
      - d48fd32
      - route-mc8, eco-mc8
@@ -50,7 +50,7 @@ name the commit:
 Release 1.4
 -----------
 
-Release 1.4 is commit 80951b7. It hands over metal revision 1 of release
+Release 1.4 is commit 6c8a6af. It hands over metal revision 1 of release
 1.3's tape-out database: software can now see that the quantizer drains
 the coefficient buffers more slowly than the engine fills them. Against
 release 1.3:
@@ -78,7 +78,24 @@ condition is not seen at the ports, capture patterns must be generated again
 Build from a fresh clone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-RELEASE_TEXT
+``make signoff`` in a fresh clone of commit 6c8a6af, with an empty
+``build/`` and an empty ``HOME`` and ``SIGNOFF_THREADS=14``, ran to the end
+in 1 hour and 41 minutes (run release-1.4). It built release 1.3 in its
+worktree, found both DEFs equal to route-mc8's and eco-mc8's, and gave
+``SIGNOFF PASS mxe: 28 passed`` and ``SIGNOFF PASS mxe_eco: 29 passed`` on
+release 1.3's side and ``SIGNOFF PASS mxe_metal: 29 passed`` on the metal
+revision's, each with its record compared; ``lock`` had nothing to compare
+in the clone's folder and was not applicable. Every own check of the three
+layouts passed, and the metal revision's abstract equals the ECO's.
+On that build, ``signoff run ... --release`` for ``mxe_metal`` and, in the
+worktree, for ``mxe`` and ``mxe_eco`` passed the release bars with the same
+verdicts. Every figure of the README's targets table came out
+the same. The first two fresh clones, at 80951b7 and at 23a16f0, stopped
+on files that only the working tree held (the first close's floorplan data
+in the metal revision's final stage, and the changed RTL's synthesis, which
+the sign-off rule named through a variable set after it); 6c8a6af fixes
+both in ``flow/metal.mk``. The run record of release-1.4 gives the time of
+each part, the verdicts, the two attempts and the comparison.
 
 Release 1.3
 -----------

@@ -261,6 +261,17 @@ decided something are beside this file.
      - 0
      - 22,246
      - 48,667
+   * - release-1.4
+     - 6c8a6af
+     - release 1.3's GDS and ECO, metal revision 1 and the three sign-off
+       runs, from a fresh clone
+     - +30.2
+     - 0
+     - +7.8
+     - not measured
+     - 0
+     - 22,246
+     - 48,667
 
 Records:
 
@@ -315,3 +326,8 @@ Records:
   layers, the masks that changed, the slack through every used spare, the
   sign-off run signoff-metal1 against eco-mc8, the own checks, the
   testbench's additions and what was not run.
+- ``release_1_4.rst``: release 1.4 built by ``make signoff`` from a fresh
+  clone, with release 1.3 rebuilt at its own commit beside the metal
+  revision, its times and verdicts, the ``--release`` runs, the two earlier
+  attempts that stopped on files only the working tree held, and its
+  figures against the README.
