@@ -72,13 +72,16 @@ PNR_EXE := $(shell command -v $(PNR_TOOL_EXE))
 export OPENROAD_EXE := $(PNR_EXE)
 
 # Tcl files under tools/ with laypnr's own commands; the flow's hooks source each one
-export LAYOUT_TOOL_HOOKS ?= $(abspath tools/cts_skew.tcl tools/metal_route.tcl)
+export LAYOUT_TOOL_HOOKS ?= $(abspath tools/cts_skew.tcl)
 
 # Check simulations
 
 # A check simulation that runs longer than this fails
 CHECK_SIM_SECONDS ?= 600
 CHECK_SIM_OPTIONS = -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
+# Start the design's flops in two states, from random values drawn with seed $(1)
+SIM_RANDOM_STATE_OPTIONS = --two-state=random:$(1) --two-state-module $(TOP)
 
 # Run a check bench in four states from X, with the cell models untimed
 # $(1) sources, $(2) bench top, $(3) include folder or empty, $(4) defines as NAME=VALUE,
