@@ -4,6 +4,7 @@
     "rtl/mxe_pkg.sv",
     "rtl/mxe_sync.sv",
     "rtl/mxe_reset_sync.sv",
+    "rtl/mxe_handshake_reset.sv",
     "rtl/mxe_clock_gate.sv",
     "rtl/mxe_sram_ref.sv",
     "rtl/mxe_sram_coef.sv",
@@ -66,7 +67,8 @@
       "+test=hazard",
       "+test=coef",
       "+test=ring",
-      "+test=reset"
+      "+test=reset",
+      "+test=crossing"
     ]
   },
   "spec": "doc/interface.rst",

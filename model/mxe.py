@@ -20,7 +20,7 @@ ID_VALUE = 0x4D
 CONFIG_ADDRESS = 0x01
 STATUS_ADDRESS = 0x02
 REVISION_ADDRESS = 0x03
-REVISION_VALUE = 0x11
+REVISION_VALUE = 0x20
 
 
 class Unknown(Exception):
@@ -604,9 +604,9 @@ def self_test():
     out = [ring.cycle(v, b) for v, b in [(0, 0), (1, 0), (1, 0x03), (1, 0x5A), (0, 0),
                                            (1, 0), (1, 0x83), (1, 0xEF), (0, 0),
                                            (1, 0), (1, 0x03), (1, 0x00), (0, 0)]]
-    assert out[1:4] == [(1, 255), (1, 0x03), (1, 0x11)]
+    assert out[1:4] == [(1, 255), (1, 0x03), (1, 0x20)]
     assert out[5:8] == [(1, 255), (1, 0x83), (1, 0xEF)]
-    assert out[9:12] == [(1, 255), (1, 0x03), (1, 0x11)]
+    assert out[9:12] == [(1, 255), (1, 0x03), (1, 0x20)]
     assert e.config == 7 and e.status() == 0x08 and e.ring_register(0) == ID_VALUE
     assert e.ring_register(0x04) == 0 and e.ring_register(0x7F) == 0
 
@@ -616,7 +616,7 @@ def self_test():
     out = [ring.cycle(v, b) for v, b in [(1, 0), (1, 0x03), (1, 0), (0, 0),
                                            (1, 0), (1, 0x03), (1, 0x77), (0, 0)]]
     assert out[:3] == [(0, 0)] * 3
-    assert out[4:7] == [(1, 255), (1, 0x03), (1, 0x11)] and e.config == 0
+    assert out[4:7] == [(1, 255), (1, 0x03), (1, 0x20)] and e.config == 0
 
     # drain_wait from COMMITs close behind each other, which the drain or write-back must hold
     e.buffers = [[[0] * 8 for _ in range(BUFFER_ROWS)] for _ in range(2)]

@@ -36,6 +36,7 @@ module mxe #(
   // Synchronize the resets
   logic rst_sync_n;
   logic ring_rst_sync_n;
+  logic handshake_rst_n;
 
   mxe_reset_sync u_reset_sync (
     .clk      (clk),
@@ -49,6 +50,17 @@ module mxe #(
     .rst_in_n (ring_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(ring_rst_sync_n)
+  );
+
+  // Reset the main side of both handshakes with the ring reset alone
+  // The crossings' handshake flops on clk take this reset, so that both sides of each handshake are
+  // cleared by the ring reset and by nothing else, and rst_n cannot cut a transfer in flight.
+  mxe_handshake_reset u_handshake_reset (
+    .clk              (clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_domain_rst_n(ring_rst_sync_n),
+    .scan_mode        (scan_mode),
+    .handshake_rst_n  (handshake_rst_n)
   );
 
   // Issue operations and control the pipeline
@@ -412,6 +424,7 @@ module mxe #(
     .ring_rst_n       (ring_rst_sync_n),
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .handshake_rst_n  (handshake_rst_n),
     .ring_cost_shift  (ring_cost_shift),
     .ring_config_write(ring_config_write),
     .cost_shift       (cost_shift),
@@ -420,12 +433,13 @@ module mxe #(
   );
 
   mxe_cdc_status u_cdc_status (
-    .clk        (clk),
-    .rst_n      (rst_sync_n),
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_sync_n),
-    .sticky     (sticky),
-    .ring_sticky(ring_sticky)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .handshake_rst_n(handshake_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_sync_n),
+    .sticky         (sticky),
+    .ring_sticky    (ring_sticky)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module mxe_cdc_config (
   input  logic       ring_rst_n,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       handshake_rst_n,
   input  logic [3:0] ring_cost_shift,
   input  logic       ring_config_write,
   output logic [3:0] cost_shift,
@@ -21,9 +22,11 @@ module mxe_cdc_config (
   logic       main_acknowledge;
 
   // Synchronize handshake and state bits
+  // The ring reset clears the handshake on both sides: ring_rst_n here, and handshake_rst_n, the ring domain's
+  // reset state on clk, on the main side. rst_n clears only the shadow.
   mxe_sync u_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d    (ring_request),
     .q    (main_request)
   );
@@ -74,31 +77,37 @@ module mxe_cdc_config (
     end
   end
 
-  // Holding register loads only while the handshake is idle
+  // Holding register loads only while the handshake is idle on both sides
   always_ff @(posedge ring_clk) begin
     if (ring_start) begin
       ring_holding <= ring_cost_shift;
     end
   end
 
-  // Take the held copy on a new request
+  // Take the held copy on a new request, and nothing while either reset holds the main side
   logic main_capture;
 
-  assign main_capture = main_request && !main_acknowledge;
+  assign main_capture = rst_n && handshake_rst_n && main_request && !main_acknowledge;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       main_acknowledge <= 1'b0;
-      configured <= 1'b0;
-      cost_shift <= 4'd0;
     end else begin
       if (main_capture) begin
-        cost_shift <= ring_holding;
-        configured <= 1'b1;
         main_acknowledge <= 1'b1;
       end else if (!main_request) begin
         main_acknowledge <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+      cost_shift <= 4'd0;
+    end else if (main_capture) begin
+      cost_shift <= ring_holding;
+      configured <= 1'b1;
     end
   end
 

@@ -3,6 +3,7 @@
 module mxe_cdc_status (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       handshake_rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   input  logic [3:0] sticky,
@@ -17,6 +18,8 @@ module mxe_cdc_status (
   logic       ring_acknowledge;
 
   // Synchronize the handshake
+  // The ring reset clears the handshake on both sides: ring_rst_n here, and handshake_rst_n, the ring domain's
+  // reset state on clk, on the main side. rst_n clears only the sent flag, so a transfer in flight finishes.
   mxe_sync u_request_sync (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),
@@ -26,33 +29,39 @@ module mxe_cdc_status (
 
   mxe_sync u_acknowledge_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d    (ring_acknowledge),
     .q    (main_acknowledge)
   );
 
-  // Send after reset and on every change
+  // Send after either reset and on every change
   logic main_idle;
   logic main_start;
 
   assign main_idle = !main_request && !main_acknowledge;
-  assign main_start = main_idle && (!main_sent || sticky != main_holding);
+  assign main_start = rst_n && handshake_rst_n && main_idle && (!main_sent || sticky != main_holding);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       main_request <= 1'b0;
-      main_sent <= 1'b0;
     end else begin
       if (main_start) begin
         main_request <= 1'b1;
-        main_sent <= 1'b1;
       end else if (main_acknowledge) begin
         main_request <= 1'b0;
       end
     end
   end
 
-  // Holding register loads only while the handshake is idle
+  always_ff @(posedge clk) begin
+    if (!rst_n || !handshake_rst_n) begin
+      main_sent <= 1'b0;
+    end else if (main_start) begin
+      main_sent <= 1'b1;
+    end
+  end
+
+  // Holding register loads only while the handshake is idle on both sides
   always_ff @(posedge clk) begin
     if (main_start) begin
       main_holding <= sticky;

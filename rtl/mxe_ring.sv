@@ -19,8 +19,8 @@ module mxe_ring (
   localparam logic [6:0] ADDRESS_REVISION = 7'h03;
   localparam logic [7:0] BLOCK_ID = 8'h4D;
 
-  // Revision: base layers 1, metal 1, from tie cells that a metal change can swap
-  localparam logic [7:0] REVISION = 8'h11;
+  // Revision: base layers 2, metal 0, from tie cells that a metal change can swap
+  localparam logic [7:0] REVISION = 8'h20;
 
   // Frame position within a valid run
   logic       armed;

@@ -350,29 +350,32 @@ STATUS_SOURCES = $(REVISION_SOURCES)
 STATUS_PATCHES = $(filter-out %/noop.patch,$(wildcard $(STATUS_CASE)/*.patch))
 STATUS_MIN_FAULTS := 5
 
-# Run the ring run on a copy of the sources with each patch, and fail unless each run fails on a
-# ring or STATUS error
-# $(1) target, $(2) patches, $(3) work folder
-define status_fault_runs
+# Run the bench on a copy of the sources with each patch, and fail unless each run fails with a
+# first error that matches a pattern
+# $(1) target, $(2) patches, $(3) work folder, $(4) name of the run, $(5) plusargs, $(6) pattern
+define fault_runs
 count=0; missed=0; for patch in $(2); do \
 	  name=$$(basename $$patch .patch); folder=$(3)/$$name; count=$$((count + 1)); \
 	  mkdir -p $$folder && cp --parents $(STATUS_SOURCES) $$folder/ && \
 	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$folder < $$patch || \
 	    { echo "$(1): FAIL, $$patch no longer applies to the RTL"; exit 1; }; \
-	  echo "$(1): ring run with $$name.patch, log in $$folder/run.log"; \
+	  echo "$(1): $(4) run with $$name.patch, log in $$folder/run.log"; \
 	  status=0; timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(addprefix $$folder/,$(STATUS_SOURCES)),mxe_tb,1,$(CHECK_SIM_OPTIONS) \
-	    $(STATUS_RUN)) > $$folder/run.log 2>&1 || status=$$?; \
+	    $(5)) > $$folder/run.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "$(1): FAIL, the run with $$name.patch timed out"; exit 1; fi; \
 	  first=$$(grep -m1 "ERROR" $$folder/run.log); \
 	  if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $$folder/run.log; then \
-	    echo "$(1): FAIL, the ring run passes with $$name.patch"; missed=1; \
-	  elif ! echo "$$first" | grep -qiE "ring|status"; then \
+	    echo "$(1): FAIL, the $(4) run passes with $$name.patch"; missed=1; \
+	  elif ! echo "$$first" | grep -qiE "$(6)"; then \
 	    echo "$(1): FAIL, the run with $$name.patch failed on something else: $$first"; missed=1; \
 	  else echo "$(1): $$name.patch caught: $$first"; fi; \
 	done; \
 	if [ $$missed -ne 0 ]; then exit 1; fi; \
-	echo "$(1): the ring run fails on each of the $$count faults"
+	echo "$(1): the $(4) run fails on each of the $$count faults"
 endef
+
+# $(1) target, $(2) patches, $(3) work folder
+status_fault_runs = $(call fault_runs,$(1),$(2),$(3),ring,$(STATUS_RUN),ring|status)
 
 .PHONY: check-status-mutants
 
@@ -385,3 +388,61 @@ check-status-mutants:
 	@$(call status_fault_runs,$@,$(STATUS_PATCHES),$(STATUS_CASE_DIR))
 	$(call expect_failure,$@,($(call status_fault_runs,$@,$(STATUS_CASE)/noop.patch,$(STATUS_CASE_DIR))),$(STATUS_CASE_DIR)/noop.log,$(STATUS_CASE)/expected_noop_failures.txt)
 	@echo "$@: PASS, the ring run passes on the RTL and fails on each of the $(words $(STATUS_PATCHES)) faults"
+
+# The crossing run against faults that undo part of the reset scheme of the CONFIG and STATUS
+# crossings, as for drain_wait above. The run must pass on the RTL and fail on each patch with a
+# crossing, STATUS, CONFIG or cost error, and the same loop must fail on noop.patch.
+CROSSING_CASE := tests/cases/crossing_faults
+CROSSING_CASE_DIR := $(CHECKS_DIR)/crossing_faults
+CROSSING_RUN := +test=crossing +period_ns=1
+CROSSING_PATCHES = $(filter-out %/noop.patch,$(wildcard $(CROSSING_CASE)/*.patch))
+CROSSING_MIN_FAULTS := 5
+
+# $(1) target, $(2) patches, $(3) work folder
+crossing_fault_runs = $(call fault_runs,$(1),$(2),$(3),crossing,$(CROSSING_RUN),crossing|status|config|cost)
+
+.PHONY: check-crossing-faults check-crossing-power-up
+
+check-crossing-faults:
+	@rm -rf $(CROSSING_CASE_DIR) && mkdir -p $(CROSSING_CASE_DIR)
+	@test $(words $(CROSSING_PATCHES)) -ge $(CROSSING_MIN_FAULTS) || \
+	  { echo "$@: FAIL, $(words $(CROSSING_PATCHES)) faults in $(CROSSING_CASE), at least $(CROSSING_MIN_FAULTS) expected"; exit 1; }
+	$(call run_check_simulation,$(STATUS_SOURCES),mxe_tb,,,$(CROSSING_RUN),$(CROSSING_CASE_DIR)/rtl.log)
+	@grep -q "^BENCH PASS" $(CROSSING_CASE_DIR)/rtl.log || { echo "$@: FAIL, the crossing run does not pass on the RTL"; exit 1; }
+	@$(call crossing_fault_runs,$@,$(CROSSING_PATCHES),$(CROSSING_CASE_DIR))
+	$(call expect_failure,$@,($(call crossing_fault_runs,$@,$(CROSSING_CASE)/noop.patch,$(CROSSING_CASE_DIR))),$(CROSSING_CASE_DIR)/noop.log,$(CROSSING_CASE)/expected_noop_failures.txt)
+	@echo "$@: PASS, the crossing run passes on the RTL and fails on each of the $(words $(CROSSING_PATCHES)) faults"
+
+# The crossing run's power-up, with the ring side's CONFIG request starting at 1, from X and from
+# random flop states in the design. Every run must pass, and the run from X must fail on a copy
+# whose handshakes take the main reset.
+POWER_UP_DIR := $(CHECKS_DIR)/crossing_power_up
+POWER_UP_SOURCES = $(STATUS_SOURCES) tb/mxe_power_up.sv
+POWER_UP_RUN := +test=crossing +power_up_only +period_ns=1
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
+POWER_UP_FAULT := $(CROSSING_CASE)/handshake_main.patch
+POWER_UP_FAULT_DIR := $(POWER_UP_DIR)/$(basename $(notdir $(POWER_UP_FAULT)))
+
+# $(1) target, $(2) simulator options, $(3) log
+define power_up_run
+	$(call run_check_simulation,$(POWER_UP_SOURCES),mxe_tb,,,$(2) $(POWER_UP_RUN),$(3))
+	@grep -q "^BENCH PASS" $(3) || { echo "$(1): FAIL, no BENCH PASS in $(3)"; exit 1; }
+	@grep -q "power-up alone done" $(3) || { echo "$(1): FAIL, the power-up did not finish in $(3)"; exit 1; }
+
+endef
+
+check-crossing-power-up:
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	@echo "$@: power-up from X"
+	$(call power_up_run,$@,,$(POWER_UP_DIR)/four_state.log)
+	$(foreach seed,$(POWER_UP_SEEDS),@echo "$@: power-up from random states, seed $(seed)"$(xprop_newline)$(call power_up_run,$@,$(call SIM_RANDOM_STATE_OPTIONS,$(seed)),$(POWER_UP_DIR)/random_$(seed).log))
+	$(call xprop_patch,$@,$(POWER_UP_FAULT),$(POWER_UP_FAULT_DIR))
+	@echo "$@: power-up from X with $(notdir $(POWER_UP_FAULT)), which must fail, log in $(POWER_UP_FAULT_DIR)/run.log"
+	@status=0; timeout $(CHECK_SIM_SECONDS) $(call run_simulation,$(addprefix $(POWER_UP_FAULT_DIR)/,$(RTL_FILES)) \
+	  $(BENCH_MODELS) tb/mxe_tb.sv tb/mxe_power_up.sv,mxe_tb,1,$(CHECK_SIM_OPTIONS) $(POWER_UP_RUN)) \
+	  > $(POWER_UP_FAULT_DIR)/run.log 2>&1 || status=$$?; \
+	first=$$(grep -m1 "ERROR" $(POWER_UP_FAULT_DIR)/run.log); \
+	if [ $$status -eq 0 ] || ! echo "$$first" | grep -q "after power-up"; then \
+	  echo "$@: FAIL, the power-up does not fail with $(notdir $(POWER_UP_FAULT)): $$first"; exit 1; fi; \
+	echo "$@: $(notdir $(POWER_UP_FAULT)) caught: $$first"
+	@echo "$@: PASS, the power-up passes from X and from $(words $(POWER_UP_SEEDS)) random states, and fails with $(notdir $(POWER_UP_FAULT))"

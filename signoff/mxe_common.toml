@@ -101,7 +101,7 @@ reason = "the decoder ignores op_data bits 4 to 0 (Interface, Operations)"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset clears only the first flop of its synchronizer, u_reset_sync on clk and u_ring_reset_sync on ring_clk, and two more flops of that clock synchronize its assertion and release"
+reason = "each reset clears only the first flop of its synchronizers, u_reset_sync on clk, u_ring_reset_sync on ring_clk and, for the main side of the handshakes, u_handshake_reset.u_input_sync on clk, and two more flops of that clock synchronize its assertion and release"
 
 # In test mode scan_mode bypasses the reset synchronizers
 [[crossing]]
@@ -114,10 +114,17 @@ reason = "scan_mode passes rst_n and ring_rst_n around the synchronizers and let
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_config.ring_request", "u_cdc_config.main_acknowledge", "u_cdc_config.configured", "u_cdc_status.main_request", "u_cdc_status.ring_acknowledge"]
-reason = "each handshake bit crosses through a two-flop mxe_sync synchronizer in the receiving domain"
+gated_by = ["u_handshake_reset.waiting"]
+reason = "each handshake bit crosses through a two-flop mxe_sync synchronizer in the receiving domain; on clk the synchronizers of the handshake bits take the handshake reset as their synchronous clear, which the hold flop u_handshake_reset.waiting keeps asserted after a short ring reset until the ring domain has taken its own"
+
+# Ring domain reset, the handshake reset of the main side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.domain_n"]
+reason = "the ring domain's synchronized reset crosses to clk through the two-flop mxe_sync synchronizer u_handshake_reset.u_domain_sync, which holds the main side of both handshakes in reset until the ring domain has left its own"
 
 # Handshake data, held while the request is open
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_config.ring_holding", "u_cdc_status.main_holding"]
-reason = "the holding register loads only while its handshake is idle, and the receiver takes it on the synchronized request"
+reason = "the holding register loads only while its handshake is idle on both sides, and the receiver takes it on the synchronized request; only the ring reset clears the handshake, on the ring side and through u_handshake_reset on the main side, so neither side is left waiting on a state that the other has cleared"

@@ -62,10 +62,11 @@ module mxe_tb;
   localparam logic [7:0] STATUS_ADDRESS = 8'h02;
   localparam logic [7:0] REVISION_ADDRESS = 8'h03;
   localparam logic [7:0] ID_VALUE = 8'h4D;
-  localparam logic [7:0] REVISION_VALUE = 8'h11;
+  localparam logic [7:0] REVISION_VALUE = 8'h20;
 
   // STATUS bits
   localparam logic [7:0] ILLEGAL_BIT = 8'h01;
+  localparam logic [7:0] UNFILLED_BIT = 8'h02;
   localparam logic [7:0] FILL_CUT_BIT = 8'h04;
   localparam logic [7:0] CONFIGURED_BIT = 8'h08;
   localparam logic [7:0] DRAIN_WAIT_BIT = 8'h10;
@@ -119,6 +120,10 @@ module mxe_tb;
   //   A REVISION read at the end of the ring test is the one exception. It has its idle
   //   cycle at R4 and its first byte at R5, the earliest frame that the node can take.
   // - configured becomes 1 after both resets, whichever of them is released first.
+  // - While rst_n holds the main domain in reset no STATUS transfer starts, so STATUS bits 2:0
+  //   and 4 keep the values of the last transfer, also across a ring reset.
+  // - A CONFIG request that rst_n holds open is taken at R4, the first edge after the domain
+  //   leaves reset, if that edge comes before the third clk edge after ring_rst_n falls.
   // - In scan mode the domain follows its reset input directly, so the handshake outputs drop as
   //   the input falls, and the domain is in reset at exactly the edges where the input is low.
   // - An operation offered to an idle port enters decode at the edge that accepts it, so a
@@ -257,6 +262,7 @@ module mxe_tb;
   bit cost_optional [COST_DEPTH];
   longint cost_accept_cycle [COST_DEPTH];
   logic [31:0] cost_last = '0;
+  string cost_label = "";
 
   // Latency probes
   int cost_probe [COST_DEPTH];
@@ -698,8 +704,8 @@ module mxe_tb;
         fail($sformatf("cost %h with no COST operation left", cost_data));
       end else begin
         if (cost_data !== cost_expect[costs_seen]) begin
-          fail($sformatf("cost %0d: expected %h, seen %h", costs_seen, cost_expect[costs_seen],
-                         cost_data));
+          fail($sformatf("cost %0d: expected %h, seen %h%s", costs_seen, cost_expect[costs_seen],
+                         cost_data, cost_label));
         end
         if (cycle - cost_accept_cycle[costs_seen] < 6) begin
           fail($sformatf("cost %0d sent %0d cycles after its COST", costs_seen,
@@ -1477,6 +1483,7 @@ module mxe_tb;
   // reads on the parked ring
   realtime directed_accept_time = -1.0;
   int offsets_together = 0;
+  string frame_test = "drain_wait test";
 
   function automatic logic [63:0] store_word(input int row);
     return {5'h0A, 40'h0, 8'(row), 11'h0};
@@ -1567,7 +1574,7 @@ module mxe_tb;
     ring_next();
     seen = ring_out_data;
     ring_expect_data = seen;
-    $display("cycle %0d: drain_wait test, register %h %s reads %h", cycle, address, label, seen);
+    $display("cycle %0d: %s, register %h %s reads %h", cycle, frame_test, address, label, seen);
     if (ring_out_valid !== 1'b1 || (seen & mask) !== (expected & mask)) begin
       fail($sformatf("%s %s: read %h, expected %h in bits %b%s", address == STATUS_ADDRESS ? "STATUS" : "register",
                      label, seen, expected, mask, address == STATUS_ADDRESS ? " (drain_wait is bit 4)" : ""));
@@ -1768,6 +1775,21 @@ module mxe_tb;
     drain_directed();
     status_read(CONFIGURED_BIT | ILLEGAL_BIT | DRAIN_WAIT_BIT, "after the wait ended");
 
+    // Kept through a ring reset while rst_n holds the main domain, which sends nothing then
+    clk_aligned();
+    main_reset_pending = 1'b1;
+    main_fall_edges = 0;
+    #(0.5 * period - drive);
+    rst_n = 1'b0;
+    while (!main_in_reset) next_cycle();
+    reset_ring_directed(reset_edge);
+    status_at(reset_edge + 12.0 * RING_PERIOD, ILLEGAL_BIT | DRAIN_WAIT_BIT, ~CONFIGURED_BIT,
+              "12 ring_clk cycles after a ring reset while rst_n is held");
+    clk_aligned();
+    #(0.5 * period - drive);
+    rst_n = 1'b1;
+    repeat (8) next_cycle();
+
     // rst_n alone clears it
     reset_main_directed(300, reset_edge);
     ring_next();
@@ -1838,6 +1860,423 @@ module mxe_tb;
     ring_traffic = traffic;
   endtask
 
+  // Crossing test: resets of one domain against the CONFIG and STATUS handshakes, with its own
+  // operations and reads on a ring that no driver runs. Every beat of the window carries the same
+  // samples, so two MACs of samples 0 to 7 (255, 250, 200, 150, 120, 100, 80, 60) with coefficients
+  // 127 and 98 leave 225 * 1215 = 273375 in accumulator 0, which any cost_shift but 0 changes.
+  localparam logic [127:0] CROSSING_BEAT = {8'd16, 8'd15, 8'd14, 8'd13, 8'd12, 8'd11, 8'd10, 8'd9,
+                                            8'd60, 8'd80, 8'd100, 8'd120, 8'd150, 8'd200, 8'd250, 8'd255};
+  localparam logic [31:0] CROSSING_SUM = 32'd273375;
+  localparam logic [63:0] SWAP_WORD = 64'h6000_0000_0000_0000;
+  localparam logic [63:0] SAMPLE_ROW_WORD = 64'h0800_0020_0000_0000;
+  localparam logic [63:0] FIRST_MAC_WORD = 64'h3000_0000_001B_F800;
+  localparam logic [63:0] SECOND_MAC_WORD = 64'h3000_0000_000B_1000;
+  localparam logic [63:0] COST_WORD = 64'h4800_0000_0000_0000;
+  localparam logic [63:0] UNFILLED_WORD = 64'h0AF0_0020_0000_0000;
+  localparam logic [63:0] STORE_SPARE_WORD = 64'h5004_0000_0000_0000;
+
+  // Clear row 0 of matrix 4 as the sample row less itself, since the register file has no reset
+  localparam logic [63:0] CLEAR_SPARE_WORD = 64'h1A00_0000_0000_0000;
+
+  // Sticky bit sources
+  localparam int SOURCE_ILLEGAL = 0;
+  localparam int SOURCE_UNFILLED = 1;
+  localparam int SOURCE_FILL_CUT = 2;
+  localparam int SOURCE_DRAIN_WAIT = 3;
+
+  // Ring cycles from a STATUS read to the next one at which both handshakes are idle
+  localparam int CROSSING_SETTLE = 12;
+
+  // Edges at which rst_n is released around a ring reset shorter than a cycle. At the last three
+  // the main domain leaves its reset after ring_rst_n has risen again and before the ring domain
+  // takes its reset at F3.
+  localparam int SHORT_RELEASE_EDGES [5] = '{-1, 0, 8, 12, 16};
+
+  // rst_n pulse widths in picoseconds, each starting 0.3 ns after a clk edge
+  localparam int PULSE_WIDTHS [5] = '{100, 250, 600, 1400, 3000};
+
+  int crossing_cases = 0;
+
+  // Offer an operation with the given flags through the program's bookkeeping
+  task automatic crossing_op(input logic [63:0] word, input logic [23:0] flags);
+    op_program[op_index] = {8'(OPERATION), flags, 32'h0, word};
+    clk_aligned();
+    offer_operation(word);
+    directed_accept_time = clk_edge_time;
+    op_passed++;
+  endtask
+
+  // Send COST of accumulator 0, which the cost monitor compares with the sum shifted by shift
+  task automatic crossing_cost(input int shift, input string label);
+    logic [23:0] flags;
+    longint deadline;
+    flags = '0;
+    flags[HAS_COST] = 1'b1;
+    cost_expect[costs_expected] = CROSSING_SUM >> shift;
+    cost_label = $sformatf(" (COST of accumulator 0 %s, which must use cost_shift %0d)", label, shift);
+    $display("cycle %0d: crossing test, COST of accumulator 0 %s, expecting %h", cycle, label,
+             CROSSING_SUM >> shift);
+    crossing_op(COST_WORD, flags);
+    deadline = cycle + 100;
+    while (costs_seen < costs_expected) begin
+      if (cycle > deadline) begin
+        fail($sformatf("crossing test: no cost within 100 cycles of the COST %s", label));
+        break;
+      end
+      next_cycle();
+    end
+    $display("cycle %0d: crossing test, cost %h", cycle, cost_data);
+    cost_label = "";
+  endtask
+
+  // Write a register in one frame, just after a ring_clk edge
+  task automatic write_frame(input logic [7:0] address, input logic [7:0] data);
+    ring_frames_sent++;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    ring_next();
+    ring_in_data = WRITE | address;
+    ring_next();
+    ring_in_data = data;
+    ring_next();
+    $display("cycle %0d: %s, register %h written with %h", cycle, frame_test, address, data);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_next();
+  endtask
+
+  // Pulse rst_n for width picoseconds at a phase of the current cycle and give the time of R3
+  task automatic pulse_main_directed(input int phase, input int width, output realtime last_reset_edge);
+    pulse_main_reset(phase, 0, width);
+    last_reset_edge = -1.0;
+    while (main_reset_pending || main_in_reset || last_reset_edge < 0.0) begin
+      next_cycle();
+      if (main_in_reset) last_reset_edge = clk_edge_time;
+    end
+  endtask
+
+  function automatic string source_name(input int source);
+    case (source)
+      SOURCE_ILLEGAL: return "illegal";
+      SOURCE_UNFILLED: return "unfilled";
+      SOURCE_FILL_CUT: return "fill_cut";
+      default: return "drain_wait";
+    endcase
+  endfunction
+
+  function automatic logic [7:0] source_bit(input int source);
+    case (source)
+      SOURCE_ILLEGAL: return ILLEGAL_BIT;
+      SOURCE_UNFILLED: return UNFILLED_BIT;
+      SOURCE_FILL_CUT: return FILL_CUT_BIT;
+      default: return DRAIN_WAIT_BIT;
+    endcase
+  endfunction
+
+  // Set one sticky bit and give the edge of its operation in directed_accept_time. The main domain
+  // must have had rst_n since its window was last filled. The bench takes a cutting beat's set as
+  // one edge after the beat, like that of an operation.
+  task automatic set_sticky(input int source);
+    case (source)
+      SOURCE_ILLEGAL: directed_op(BAD_SPAN_WORD);
+      SOURCE_UNFILLED: directed_op(UNFILLED_WORD);
+      SOURCE_FILL_CUT: begin
+        clk_aligned();
+        offer_beat(CROSSING_BEAT, 1'b1);
+        offer_beat(CROSSING_BEAT, 1'b1);
+        directed_accept_time = clk_edge_time;
+      end
+      default: begin
+        directed_op(STORE_SPARE_WORD);
+        directed_op(STORE_SPARE_WORD | 64'h800);
+        directed_op(commit_word(2));
+        directed_op(STORE_SPARE_WORD);
+        directed_op(commit_word(1));
+      end
+    endcase
+  endtask
+
+  // Fill the window, load the sum into accumulator 0, and see CONFIG, STATUS and the cost as
+  // the power-up resets left them
+  task automatic crossing_power_up();
+    logic [7:0] seen;
+    while (!ring_may_start()) ring_next();
+    clk_aligned();
+    for (int beat = 0; beat < WINDOW_BEATS; beat++) offer_beat(CROSSING_BEAT, beat == 0);
+    crossing_op(SWAP_WORD, 24'(1 << IS_SWAP));
+    crossing_op(SAMPLE_ROW_WORD, '0);
+    crossing_op(FIRST_MAC_WORD, '0);
+    crossing_op(SECOND_MAC_WORD, '0);
+    directed_op(CLEAR_SPARE_WORD);
+    repeat (15) ring_next();
+    register_frame(CONFIG_ADDRESS, 8'h00, 8'hFF, "after power-up", seen);
+    status_read(CONFIGURED_BIT, "after power-up");
+    crossing_cost(0, "after power-up with rst_n released before the ring domain took its reset");
+    crossing_cases++;
+  endtask
+
+  // Hold a CONFIG request open with rst_n, then let rst_n rise half a cycle before clk edge
+  // release_edge, counted from the first edge after ring_rst_n falls. ring_rst_n is held for five
+  // ring_clk cycles, or for 3 ns when short, so that the ring domain takes its reset two edges
+  // after the input has risen. This also stands in for a ring side whose request powers up at 1.
+  task automatic held_request(input int release_edge, input bit short);
+    realtime fall_time;
+    realtime first_edge;
+    realtime leave_time;
+    int leave_edge;
+    logic [7:0] seen;
+    string label;
+    $display("cycle %0d: crossing test, rst_n released before clk edge %0d after a %s ring_rst_n pulse falls",
+             cycle, release_edge, short ? "3 ns" : "long");
+
+    // Write CONFIG
+    ring_next();
+    write_frame(CONFIG_ADDRESS, 8'h05);
+    repeat (15) ring_next();
+    crossing_cost(5, "after CONFIG was written with 0x05");
+
+    // Hold rst_n until the ring side sends CONFIG again and waits for it to be taken
+    clk_aligned();
+    main_reset_pending = 1'b1;
+    main_fall_edges = 0;
+    #(0.5 * period - drive);
+    rst_n = 1'b0;
+    while (!main_in_reset) next_cycle();
+    repeat (6) ring_next();
+    status_read(8'h00, "with rst_n held");
+    register_frame(CONFIG_ADDRESS, 8'h05, 8'hFF, "with rst_n held", seen);
+
+    // Assert ring_rst_n 2 ns after a ring_clk edge, release rst_n, and find R4 of rst_n
+    fall_time = ring_edge_time + RING_PERIOD + RING_DRIVE;
+    first_edge = clk_edge_time;
+    while (first_edge <= fall_time) first_edge += period;
+    fork
+      begin
+        #(fall_time - $realtime);
+        ring_rst_n = 1'b0;
+        if (short) begin
+          #3.0;
+          ring_rst_n = 1'b1;
+        end
+      end
+      begin
+        #(first_edge + (release_edge - 1.5) * period - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        do next_cycle(); while (main_in_reset);
+        leave_time = clk_edge_time;
+      end
+    join
+    leave_edge = int'((leave_time - first_edge) / period) + 1;
+    label = $sformatf("after rst_n with R4 at clk edge %0d after a %s ring_rst_n pulse fell, with a CONFIG request held",
+                      leave_edge, short ? "3 ns" : "long");
+    $display("cycle %0d: crossing test, R4 of rst_n at clk edge %0d after ring_rst_n fell, so the request is %s",
+             cycle, leave_edge, leave_edge < 3 ? "taken" : "dropped");
+
+    // Release ring_rst_n. The shadow keeps a request taken before the third edge, and gets
+    // CONFIG's reset value otherwise.
+    if (!short) begin
+      repeat (5) ring_next();
+      ring_rst_n = 1'b1;
+    end
+    repeat (40) ring_next();
+    register_frame(CONFIG_ADDRESS, 8'h00, 8'hFF, label, seen);
+    status_read(CONFIGURED_BIT, label);
+    crossing_cost(leave_edge < 3 ? 5 : 0, label);
+    crossing_cases++;
+  endtask
+
+  // Pulse ring_rst_n for 3 ns between the edges that take bytes 1 and 2 of a CONFIG write, so
+  // that the node takes the write at F1 and its transfer starts at F2. The shadow must keep the
+  // value before it.
+  task automatic cut_write();
+    logic [7:0] seen;
+    string label;
+    label = "after a ring reset shorter than a cycle cut the transfer of a CONFIG write";
+    $display("cycle %0d: crossing test, CONFIG write cut by a short ring reset", cycle);
+
+    // Write CONFIG
+    ring_next();
+    write_frame(CONFIG_ADDRESS, 8'h03);
+    repeat (15) ring_next();
+    crossing_cost(3, "after CONFIG was written with 0x03");
+
+    // Write it again around the reset
+    ring_frames_sent++;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    ring_next();
+    ring_in_data = WRITE | CONFIG_ADDRESS;
+    ring_next();
+    ring_in_data = 8'h05;
+    #1.0;
+    ring_rst_n = 1'b0;
+    #3.0;
+    ring_rst_n = 1'b1;
+    ring_next();
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+
+    // See the write lost
+    repeat (12) ring_next();
+    register_frame(CONFIG_ADDRESS, 8'h00, 8'hFF, label, seen);
+    status_read(CONFIGURED_BIT, label);
+    crossing_cost(3, label);
+    crossing_cases++;
+  endtask
+
+  // See one source set its bit, then clear it with rst_n
+  task automatic sticky_shows(input int source);
+    realtime reset_edge;
+    string label;
+    label = $sformatf("12 ring_clk cycles after %s was set", source_name(source));
+    set_sticky(source);
+    ring_next();
+    status_at(directed_accept_time + period + 12.0 * RING_PERIOD, source_bit(source), ~CONFIGURED_BIT, label);
+    clk_aligned();
+    pulse_main_directed(300, 2000, reset_edge);
+    repeat (CROSSING_SETTLE + 12) ring_next();
+    status_read(CONFIGURED_BIT, {"after rst_n cleared ", source_name(source)});
+    crossing_cases++;
+  endtask
+
+  // Pulse rst_n 0.3 ns after clk edge offset from the edge that sets a sticky bit. Bits 2:0 and 4
+  // must read 0 12 ring_clk cycles after R3. configured is cleared by the reset and comes back
+  // with a transfer, so bit 3 is judged once the transfers are done.
+  task automatic reset_after_set(input int source, input int offset, input int width);
+    realtime set_edge;
+    realtime reset_edge;
+    string label;
+    set_sticky(source);
+    set_edge = directed_accept_time + period;
+    while (clk_edge_time < set_edge + (offset - 0.5) * period) next_cycle();
+    label = $sformatf("with rst_n pulsed for %0d ps, %0d.3 cycles after %s was set", width, offset,
+                      source_name(source));
+    pulse_main_directed(300, width, reset_edge);
+    ring_next();
+    status_at(reset_edge + 12.0 * RING_PERIOD, 8'h00, ~CONFIGURED_BIT, {label, ", 12 ring_clk cycles after R3"});
+    repeat (CROSSING_SETTLE) ring_next();
+    status_read(CONFIGURED_BIT, {label, ", once the transfers are done"});
+    crossing_cases++;
+  endtask
+
+  // Set illegal offset clk cycles from the fall of a 3 ns ring_rst_n pulse over a ring_clk edge.
+  // The bit must show 12 ring_clk cycles after the set or after R3 of the ring reset, whichever
+  // comes later.
+  task automatic ring_cut_status(input int offset);
+    realtime reset_edge;
+    realtime fall_time;
+    realtime set_edge;
+    realtime ring_reset_edge;
+    string label;
+
+    // Clear the sticky bits
+    clk_aligned();
+    pulse_main_directed(300, 2000, reset_edge);
+    repeat (CROSSING_SETTLE) ring_next();
+    status_read(CONFIGURED_BIT, "before a set beside a ring reset");
+
+    // Assert ring_rst_n 0.3 ns before a ring_clk edge, set illegal, and find R3 of ring_rst_n
+    ring_next();
+    fall_time = ring_edge_time + 2.0 * RING_PERIOD - 0.3;
+    ring_reset_edge = -1.0;
+    fork
+      begin
+        #(fall_time - $realtime);
+        ring_rst_n = 1'b0;
+        #3.0;
+        ring_rst_n = 1'b1;
+        do begin
+          ring_next();
+          if (ring_in_reset) ring_reset_edge = ring_edge_time;
+        end while (ring_in_reset || ring_reset_edge < 0.0);
+      end
+      begin
+        clk_aligned();
+        while (clk_edge_time + 2.0 * period <= fall_time + offset * period) next_cycle();
+        directed_op(BAD_SPAN_WORD);
+        set_edge = directed_accept_time + period;
+      end
+    join
+    label = $sformatf("with illegal set %.1f ns from the fall of a 3 ns ring_rst_n pulse", set_edge - fall_time);
+    status_at((set_edge > ring_reset_edge ? set_edge : ring_reset_edge) + 12.0 * RING_PERIOD, ILLEGAL_BIT,
+              ~CONFIGURED_BIT, {label, ", 12 ring_clk cycles after the set or R3"});
+    repeat (CROSSING_SETTLE) ring_next();
+    status_read(CONFIGURED_BIT | ILLEGAL_BIT, {label, ", once the transfers are done"});
+    crossing_cases++;
+  endtask
+
+  // Pulse rst_n twice, gap cycles apart, then set illegal at clk edge offset after the fall of the
+  // second pulse. The bit must show within 12 ring_clk cycles of the set.
+  task automatic set_after_resets(input int gap, input int offset, input int width);
+    realtime fall_edge;
+    realtime set_edge;
+    string label;
+    label = $sformatf("with illegal set at clk edge %0d after the second of two %0d ps rst_n pulses %0d cycles apart",
+                      offset, width, gap);
+    ring_next();
+    clk_aligned();
+    pulse_main_reset(300, 0, width);
+    repeat (gap) next_cycle();
+    fall_edge = clk_edge_time;
+    pulse_main_reset(300, 0, width);
+    while (clk_edge_time < fall_edge + (offset - 2.5) * period) next_cycle();
+    directed_op(BAD_SPAN_WORD);
+    set_edge = directed_accept_time + period;
+    if (longint'((set_edge - fall_edge) * 1000.0) != longint'(offset * period * 1000.0)) begin
+      fail($sformatf("crossing test: illegal set %.3f ns after the second rst_n pulse, not %0d cycles",
+                     set_edge - fall_edge, offset));
+    end
+    ring_next();
+    status_at(set_edge + 12.0 * RING_PERIOD, ILLEGAL_BIT, ~CONFIGURED_BIT, {label, ", 12 ring_clk cycles later"});
+    repeat (CROSSING_SETTLE) ring_next();
+    status_read(CONFIGURED_BIT | ILLEGAL_BIT, {label, ", once the transfers are done"});
+    crossing_cases++;
+  endtask
+
+  task automatic run_crossing();
+    frame_test = "crossing test";
+
+    // Power-up, alone with +power_up_only
+    $display("cycle %0d: crossing test, power-up", cycle);
+    crossing_power_up();
+    if ($test$plusargs("power_up_only")) begin
+      $display("cycle %0d: crossing test, power-up alone done", cycle);
+      return;
+    end
+
+    // A CONFIG request held by rst_n against a ring reset
+    for (int release_edge = -3; release_edge <= 3; release_edge++) held_request(release_edge, 1'b0);
+    held_request(16, 1'b0);
+    foreach (SHORT_RELEASE_EDGES[i]) held_request(SHORT_RELEASE_EDGES[i], 1'b1);
+
+    // A CONFIG write cut by a short ring reset
+    cut_write();
+
+    // rst_n pulses at every offset from a set of illegal, and from the other sources at three
+    // offsets in four
+    $display("cycle %0d: crossing test, rst_n after a sticky set", cycle);
+    for (int source = SOURCE_ILLEGAL; source <= SOURCE_DRAIN_WAIT; source++) sticky_shows(source);
+    for (int offset = 0; offset <= 60; offset++) begin
+      reset_after_set(SOURCE_ILLEGAL, offset, PULSE_WIDTHS[offset % 5]);
+      if (offset % 4 != 0) reset_after_set(offset % 4, offset, PULSE_WIDTHS[(offset + 2) % 5]);
+    end
+
+    // A sticky set beside a short ring reset
+    $display("cycle %0d: crossing test, sticky set beside a ring reset", cycle);
+    for (int offset = -3; offset <= 12; offset++) ring_cut_status(offset);
+
+    // A sticky set behind two resets close together
+    $display("cycle %0d: crossing test, sticky set after two resets", cycle);
+    for (int gap = 30; gap <= 45; gap++) begin
+      for (int offset = 10; offset <= 30; offset++) set_after_resets(gap, offset, PULSE_WIDTHS[(gap + offset) % 5]);
+    end
+
+    crossing_cost(0, "at the end of the crossing test");
+    $display("cycle %0d: crossing test, %0d cases done", cycle, crossing_cases);
+  endtask
+
   // Fail a run that stops making progress
   task automatic run_watchdog();
     int last_passed;
@@ -1905,14 +2344,18 @@ module mxe_tb;
     void'($urandom(seed));
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     $display("mxe_tb: case %s, seed %0d, clk period %.3f ns", case_name, seed, period);
-    $readmemh({"tests/cases/", case_name, ".ops.hex"}, op_program);
-    $readmemh({"tests/cases/", case_name, ".fill.hex"}, fill_program);
-    $readmemh({"tests/cases/", case_name, ".coef.hex"}, coef_expect);
-    $readmemh({"tests/cases/", case_name, ".cost.hex"}, cost_expect);
-    if (op_program[0][127:120] != 8'(HEADER) || op_program[0][7:0] != 8'(MATRIX_COUNT)) begin
-      $display("BENCH FAIL");
-      $error("tests/cases/%s.ops.hex was not generated for MATRIX_COUNT %0d", case_name, MATRIX_COUNT);
-      $finish;
+
+    // Read the case, except for the crossing run, which is directed
+    if (test_name != "crossing") begin
+      $readmemh({"tests/cases/", case_name, ".ops.hex"}, op_program);
+      $readmemh({"tests/cases/", case_name, ".fill.hex"}, fill_program);
+      $readmemh({"tests/cases/", case_name, ".coef.hex"}, coef_expect);
+      $readmemh({"tests/cases/", case_name, ".cost.hex"}, cost_expect);
+      if (op_program[0][127:120] != 8'(HEADER) || op_program[0][7:0] != 8'(MATRIX_COUNT)) begin
+        $display("BENCH FAIL");
+        $error("tests/cases/%s.ops.hex was not generated for MATRIX_COUNT %0d", case_name, MATRIX_COUNT);
+        $finish;
+      end
     end
     started = 1'b1;
 
@@ -1924,24 +2367,44 @@ module mxe_tb;
       end
     join_none
 
-    // Power-up reset, ring side released first
-    #0.1;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    repeat (3) @(posedge ring_clk);
-    #(RING_DRIVE);
-    ring_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
-    #(drive);
-    rst_n = 1'b1;
+    if (test_name == "crossing") begin
+      // Power-up reset as a chip can see it, with rst_n released long before the ring domain
+      // takes its reset at F3. A ring side that powers up with its CONFIG request at 1 then meets
+      // a main domain that is already out of reset. The bench must not reach inside the design,
+      // so the power-up check binds mxe_power_up to start that request at 1.
+      #0.02;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #5.98;
+      rst_n = 1'b1;
+      #109.0;
+      ring_rst_n = 1'b1;
 
-    fork
-      run_ring();
-      run_fill();
-      run_coefficient_ready();
-      run_watchdog();
-    join_none
-    run_operations();
+      fork
+        run_coefficient_ready();
+        run_watchdog();
+      join_none
+      run_crossing();
+    end else begin
+      // Power-up reset, ring side released first
+      #0.1;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      #(RING_DRIVE);
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge clk);
+      #(drive);
+      rst_n = 1'b1;
+
+      fork
+        run_ring();
+        run_fill();
+        run_coefficient_ready();
+        run_watchdog();
+      join_none
+      run_operations();
+    end
 
     // Let every expected output arrive, then watch for extra ones
     op_valid = 1'b0;
