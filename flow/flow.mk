@@ -44,13 +44,13 @@ FLOORPLAN_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,outline.tcl pins.tcl s
 PLACE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl spares.tcl spares.csv scan_order.tcl \
 	place_checks.tcl placed.tcl)
 CTS_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,cts_setup.tcl sram_clocks.tcl scan_order.tcl hold_classes.tcl \
-	clock_keepout.tcl spare_clocks.tcl post_cts.tcl)
+	clock_keepout.tcl spare_clocks.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl clock_balance.tcl global_routed.tcl detail_routed.tcl)
 FINAL_HOOKS := $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,sram_clocks.tcl scan_order.tcl hold_classes.tcl final_checks.tcl banned_cells.txt)
 FLOW_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
 .PHONY: floorplan place cts route final gds layout picture picture-routed picture-corridor picture-spares spare-plan check-spare-plan \
-	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff-layout \
+	check-floorplan check-floorplan-case early signoff-struct signoff-timing signoff \
 	kit-late eco signoff-eco
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -179,8 +179,8 @@ check-floorplan-case:
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --early $<
 
-# Sign-off of a new layout of the RTL: structure and crossings, timing alone, then every check, the ECO's, and the
-# views of both. The release's sign-off, make signoff, is in flow/metal.mk.
+# Sign-off of the layout: structure and crossings, timing alone, then the release's sign-off, make signoff, with
+# every check, the ECO's, and the views of both
 SIGNOFF_OUT := $(FLOW_ROOT)/build/signoff
 
 # Sign-off's threads do not change the layout, so its full runs take more than the flow's four
@@ -192,7 +192,7 @@ signoff-struct: $(FLOW_RESULTS)/6_final.def
 signoff-timing: $(FLOW_RESULTS)/6_final.def
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml --only slack,electrical -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/timing
 
-signoff-layout: $(FLOW_RESULTS)/6_final.gds
+signoff: $(FLOW_RESULTS)/6_final.gds
 	$(SIGNOFF_EXE) run $(FLOW_ROOT)/signoff/mxe.toml -j $(SIGNOFF_THREADS); \
 	status=$$?; \
 	$(MAKE) checks check-xprop-routed equiv-final SCAN_DEF=$(FLOW_RESULTS)/6_final.def || exit 1; \
@@ -281,4 +281,3 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) clock-tree check-sram-window CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_OUT=$(BUILD)/checks/clock_tree_eco \
 	  VIEW_LIB_DIR=$(KIT_LATE_LIB) SRAM_WINDOW_DIR=$(BUILD)/checks/clock_tree_eco || status=1; \
 	exit $$status
-include $(FLOW_DIR)/metal.mk

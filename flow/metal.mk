@@ -1,4 +1,6 @@
 # Metal revision on the tape-out database of release 1.3
+# Release 1.4 builds it at commit 6c8a6af, whose flow/flow.mk includes this file. Later layouts do not need it,
+# so the build and CI of later commits leave it out.
 
 # Release 1.3, built by its own Makefile in a worktree of the repository
 BASE_COMMIT := d48fd32593e49f9a754649589ca6b7b81b770d73

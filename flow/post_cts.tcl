@@ -37,6 +37,13 @@ file delete $scan_report
 mxe_reorder_chains [file join $::env(RESULTS_DIR) 3_scan_order.txt] \
   [file join $::env(RESULTS_DIR) scan_order.txt] $scan_report
 
+# Balance the leaves by flavour before the SRAM clocks are set. An SRAM's window is only as wide
+# as its driving flops' leaves are close, and a far leaf of write-data flops can close it.
+if {[info exists ::env(MXE_LEAF_BALANCE_PS)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  mxe_balance_leaves $::env(MXE_LEAF_BALANCE_PS) 3 placement
+}
+
 # Take delay cells out of the SRAM clock chains, which puts each SRAM one or two delay cells
 # ahead of its drivers, and size each SRAM's buffer to centre it in the window
 mxe_report_sram_clocks $report "SRAM clock arrivals against their drivers in ps, as the tree was built"

@@ -21,13 +21,16 @@ if {$unplaced} {
 # Add the spare cells where the plan puts them, so that the spare flops join the chains
 source [file join [file dirname [info script]] spares.tcl]
 
-# Clock of each scan flop
+# Clock of each flop, and the scan flops of each clock
+# The reset synchronizers' flops are no scan flops, but a synchronizer on the other clock can take
+# its data from them, so their clocks are needed to find that synchronizer's first stage.
 array unset ::mxe_domain
 array set source_of {}
 set members(clk) {}
 set members(ring_clk) {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![mxe_is_flop $master]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
     error "scan: [$inst getName] has no clock"
@@ -41,7 +44,9 @@ foreach inst [$block getInsts] {
     error "scan: [$inst getName] is clocked from '$clock', not from clk or ring_clk"
   }
   set ::mxe_domain([$inst getName]) $clock
-  lappend members($clock) $inst
+  if {[string match SDFH* $master]} {
+    lappend members($clock) $inst
+  }
 }
 
 # A flop whose data comes from the other clock within a few cells is a synchronizer's first stage

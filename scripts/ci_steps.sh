@@ -39,6 +39,12 @@ run_step revision make check-revision-mutants
 # Show the ring run failing on faults planted in the drain_wait logic of STATUS
 run_step status make check-status-mutants
 
+# Show the crossing run failing on each fault in the reset scheme of the crossings
+run_step crossing make check-crossing-faults
+
+# Run the crossing power-up from X and from random flop states
+run_step power-up make check-crossing-power-up
+
 # Lay out through placement with the flow's own checks
 run_step place make place
 
@@ -53,7 +59,6 @@ run_step floorplan-case make check-floorplan-case
 run_step checks make checks
 run_step checks-case make checks-case
 run_step views-case make views-case
-run_step metal-case make check-metal-splice-case check-abstract-case
 
 # Check constraints and taps on the placed design
 run_step early make early
