@@ -4,6 +4,12 @@
 set ::mxe_sram_lead_min 0.0
 set ::mxe_sram_lead_max 40.0
 
+# Size the SRAM buffers against leads that leave room for the late kit, because the ECO may not
+# touch the clock tree. In the trials of release 2.0 its wire capacitance lengthened the longest
+# slow lead by 1.1 to 2.1 ps and shortened the shortest fast lead by 0.4 to 0.7 ps.
+set ::mxe_sram_slow_guard 2.5
+set ::mxe_sram_fast_guard 1.2
+
 # Each SRAM's clock chain before the tree is built: two delay cells, then a buffer beside the
 # clock pin. The tree builder balances the first delay cell's input like a flop's clock pin,
 # counting the time behind it, and taking one or both delay cells out afterwards lands the
@@ -76,8 +82,10 @@ proc mxe_sram_window {drivers {guard 0.0}} {
   set fast [lsort -real $fast]
   set slow [lsort -real $slow]
   return [list \
-    [expr {[lindex $fast end] - $::mxe_sram_lead_max}] [expr {[lindex $fast 0] - $::mxe_sram_lead_min - $guard}] \
-    [expr {[lindex $slow end] - $::mxe_sram_lead_max}] [expr {[lindex $slow 0] - $::mxe_sram_lead_min - $guard}]]
+    [expr {[lindex $fast end] - $::mxe_sram_lead_max}] \
+    [expr {[lindex $fast 0] - $::mxe_sram_lead_min - $::mxe_sram_fast_guard - $guard}] \
+    [expr {[lindex $slow end] - $::mxe_sram_lead_max + $::mxe_sram_slow_guard}] \
+    [expr {[lindex $slow 0] - $::mxe_sram_lead_min - $guard}]]
 }
 
 # Buffer beside the SRAM clock pin
