@@ -96,10 +96,21 @@ the testbench's own header.
        pending request.
      - moderate
      - Each direction sends from a holding register without reset that loads
-       only while idle. A reset clears only the request, acknowledge and
-       pending bits, and a busy write is sent next.
-     - run ``ring``: each reset at several phases of the handshakes,
-       then a read and a write; crossing check in sign-off
+       only while the handshake is idle on both sides, and a busy write is
+       sent next. Only the ring reset clears the handshake flops, on the
+       main side through ``mxe_handshake_reset``, which holds them from the
+       third ``clk`` edge after ``ring_rst_n`` falls until the ring domain
+       has left its reset. ``rst_n`` clears only the
+       CONFIG shadow, ``configured`` and the STATUS sent flag, and the main
+       side takes and starts no transfer while either reset holds it.
+     - run ``crossing``: power-up with ``rst_n`` released before the ring
+       domain takes its reset, then a COST at shift 0; ``rst_n`` pulses of
+       0.1 to 3 ns at every cycle from a sticky set to 60 cycles after it;
+       two resets 30 to 45 cycles apart, then a sticky bit 10 to 30 cycles
+       after the second. Runs ``ring`` and ``reset``; the project check of
+       crossing faults, in which the run fails on each part of the earlier
+       crossing; power-up runs from all ones and from random states in the
+       four-state simulation; crossing check in sign-off
    * - R9
      - A reference read before any SWAP waits for a filled window, the SWAP
        behind it is never accepted, and ``op_ready`` stays low until reset.
@@ -461,14 +472,15 @@ fit.
 Metal revision 1 of release 1.4
 -------------------------------
 
-The gate-level plan of metal revision 1 (the spares, their pins and the nets
-they tap, with the changed RTL and the requirements) was given to a reviewer
-who had no part in it when the change was first scripted, to break it at
-reset, scan, the handshake and the ring reset. The reviewer traced every
-tapped net to its registers, patched copies of the ECO netlist, proved them
-against the changed RTL and ran the testbench on them with the kit's cell
-models. Sign-off's equivalence check on the first routed version found the
-same fault as R1.
+The gate-level plan of release 1.4's metal revision 1 on release 1.3's ECO
+layout (the spares, their pins and the nets they tap, with the changed RTL
+and the requirements) was given to a reviewer who had no part in it when the
+change was first scripted, to break it at reset, scan, the handshake and the
+ring reset. The reviewer traced every tapped net to its registers, patched
+copies of the ECO netlist, proved them against the changed RTL and ran the
+testbench on them with the kit's cell models. Sign-off's equivalence check
+on the first routed version found the same fault as R1. The make targets
+and sign-off runs named below are those of commit 6c8a6af.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +525,9 @@ same fault as R1.
        ``main_sent``, ``ring_out_data[0]`` and ``ring_out_data[4]``. Test
        patterns made for release 1.3 miscompare there.
      - moderate
-     - The integration notes (Scan) tell the test team to generate capture
-       patterns again from the metal netlist; the chain and order files
-       are unchanged.
+     - The integration notes of release 1.4 (Scan) told the test team to
+       generate capture patterns again from the metal netlist, whose chain
+       and order files were unchanged.
      - ``make check-metal-scan`` (shift and order)
    * - R4
      - The project's own proof of the metal netlist ended undecided,

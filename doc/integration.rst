@@ -179,18 +179,18 @@ Clocks
    * - ``clk``
      - 1.0 GHz, 100 MHz in shift
      - everything but the ring node
-     - 295, 213, 167 ps
+     - 329, 239, 188 ps
    * - ``ring_clk``
      - 100 MHz
      - ring node and ring registers
-     - 59, 44, 35 ps
+     - 64, 48, 38 ps
 
 The arrivals are sign-off's figures for the first close (run
-signoff-mc8). In the ECO layout with the late kit, ``clk`` arrives at 303,
-219 and 172 ps. The clocks are asynchronous to each other. They meet only
+signoff-mc9). In the ECO layout with the late kit, ``clk`` arrives at 338,
+245 and 192 ps. The clocks are asynchronous to each other. They meet only
 at the block's own synchronizers and handshakes, so you need no relation
-between them. The SRAMs are clocked on the register tree, 3.9 to 33.0 ps
-ahead of the flops that drive them at SS and FF (3.9 to 34.6 ps in the ECO
+between them. The SRAMs are clocked on the register tree, 0.9 to 37.7 ps
+ahead of the flops that drive them at SS and FF (0.2 to 39.5 ps in the ECO
 layout). The trees' spread is given in the specification (Clock
 structure).
 
@@ -217,29 +217,42 @@ pulse, which the kit gives as about 50 ps at SS for an edge of 40 ps. Give
 each reset pin a pulse of at least 100 ps, so that the input buffer and the
 wire cannot narrow it below that. The block does not check the pulse width.
 
-After ``rst_n`` rises, ``op_ready`` stays low for at most five more cycles.
-An operation or a fill beat offered in the first cycle after ``op_ready`` or
-``fill_ready`` rises is taken and executed normally. Reset the quantizer's
-input with the same ``rst_n``, because a drain that a reset cuts ends
-without ``coef_last``.
+After ``rst_n`` rises, ``op_ready`` and ``fill_ready`` are set again at R4,
+so the first transfer can be at R5 (Interface, Resets). An operation or a
+fill beat offered in the first cycle after ``op_ready`` or ``fill_ready``
+rises is taken and executed normally. Reset the quantizer's input with the
+same ``rst_n``, because a drain that a reset cuts ends without
+``coef_last``.
 
 You need not write CONFIG again after a main reset. The ring side sends its
 copy of CONFIG to the main domain by itself, within 12 ``ring_clk`` cycles,
 and STATUS bit 3 (``configured``) shows when it has arrived. Operations in
 that window use ``cost_shift`` = 0, so hold off COST operations until
-``configured`` reads 1 when that matters.
+``configured`` reads 1 when that matters. STATUS shows ``configured``
+through a synchronizer, so a read within three ``ring_clk`` cycles of F3
+can still show the old 1. Read it from three ``ring_clk`` cycles after F3.
+A CONFIG write made just before the reset can arrive after ``configured``
+reads 1 (Interface, Ring registers).
 
 A ring reset alone returns the ring's CONFIG register to 0x00 but leaves the
 main domain's copy, so operations keep the written ``cost_shift`` while the
-ring reads 0x00. A later main reset would then bring 0x00 across. Write
-CONFIG again after every ring reset.
+ring reads 0x00. A later main reset would then bring 0x00 across. A write
+whose transfer the ring reset cuts is lost. Write CONFIG again after every
+ring reset.
+
+Hold ``ring_rst_n`` low at power-up for at least three ``ring_clk``
+cycles, so that the ring domain takes its reset before the input rises.
+The main domain then takes no CONFIG
+until the ring domain has been reset, whichever reset you release first, and
+``configured`` stays 0 until the ring side has sent its CONFIG of 0x00.
 
 Scan
 ----
 
 The block has 17 scan chains. Chains 0 to 15 are on ``clk``, and chain 16
 is on ``ring_clk``, so no chain mixes clocks. Every flop is a scan flop
-except the three reset synchronizer flops of each domain. The chains hold
+except the nine reset synchronizer flops, three on ``ring_clk`` and six on
+``clk``, three of which catch ``ring_rst_n``. The chains hold
 the 70 spare flops on ``clk`` and the four on ``ring_clk`` (Metal changes).
 
 .. list-table::
@@ -249,29 +262,24 @@ the 70 spare flops on ``clk`` and the four on ``ring_clk`` (Metal changes).
      - clock
      - length
      - end to end
-   * - 0, 2, 4, 6, 8, 10, 12, 14
+   * - 0, 5, 10
      - ``clk``
      - 602 flops
      - not inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 15
+   * - 1 to 4, 6 to 9, 11 to 15
      - ``clk``
      - 603 flops
      - inverted
    * - 16
      - ``ring_clk``
-     - 48 flops
-     - not inverted
+     - 49 flops
+     - inverted
 
 Each scan flop passes its inverted state to the next flop, so a chain of an
 odd length inverts from ``scan_in`` to ``scan_out``.
 
-Metal revision 1 leaves the chains, their order and the shift paths as they
-were, so the chain and order files of the views are those of release 1.3.
-What ten flops capture changes: the three spare flops that the revision
-uses, ``main_holding[0]`` to ``[2]``, ``main_request``, ``main_sent``,
-``ring_out_data[0]`` and ``ring_out_data[4]``. Capture patterns made for
-release 1.3 miscompare there, so generate them again from the metal
-revision's netlist.
+The chains, their order and the flops differ from those of release 1.4,
+so generate the scan patterns again from this release's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +348,17 @@ points.
      - run
    * - static drop, worst rail
      - 1.37% (9.6 mV) against the block's 1.5%
-     - signoff-mc8, first close and ECO alike
+     - signoff-mc9, first close and ECO alike
    * - workload power at TT
-     - 142.00 mW (142.27 mW in the ECO layout)
-     - signoff-mc8, eco-mc8
+     - 142.67 mW (142.95 mW in the ECO layout)
+     - signoff-mc9, eco-mc9
 
 The workload power of the first close splits into the 18 SRAM instances
-on their typical models (51.29 mW), the assumed SRAM power of 4 mW for each
+on their typical models (51.34 mW), the assumed SRAM power of 4 mW for each
 ``fakeram_256x64`` and 7 mW for each ``fakeram_256x128`` that the
 specification adds on top of them (78.00 mW), and the standard cells
-(12.71 mW: clock network 2.99 mW, hold buffers 0.12 mW, spare cells
-0.09 mW and the other cells 9.51 mW). ``make power-groups
+(13.33 mW: clock network 3.50 mW, hold buffers 0.22 mW, spare cells
+0.09 mW and the other cells 9.53 mW). ``make power-groups
 SIGNOFF_RUN=FOLDER`` gives the split of a sign-off run. The SRAM figures
 are estimates.
 
@@ -442,14 +450,15 @@ installed kit into ``build/kit_late``, and ``make eco`` takes the first
 close's routed database through it. The ECO layout is in ``build/eco``, and
 its views in ``build/views/eco``.
 
-The ECO swapped the 32 banned instances of the first close (banned buffers
-to ``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT) and
-rerouted the changed nets. It changed 32 of 55,599 instances (0.06%), and
-left the SRAMs, pins, outline, keep-out, corridor, clock tree, scan chains
-and every spare cell as they were. Both layouts pass sign-off (runs
-signoff-mc8 and eco-mc8). With the late kit the worst setup slack at SS is
-+43.1 ps and the worst hold slack at FF +7.4 ps, against +51.6 ps and +7.2
-ps for the first close with the installed kit.
+In release 2.0 the ECO (run eco-mc9) took the first close of run route-mc9
+through the late kit. It swapped the 49 banned instances (banned buffers to
+``BUFx12`` of the same Vt, SLVT ``XOR2`` and ``XNOR2`` to LVT) and rerouted
+the changed nets. That is 49 of 56,471 instances (0.09%), and no cell was
+added. The SRAMs, pins, outline, keep-out, corridor, clock tree, scan chains
+and every spare cell stayed as they were. Both layouts pass sign-off (runs
+signoff-mc9 and eco-mc9). With the late kit the worst setup slack at SS is
++39.3 ps and the worst hold slack at FF +7.1 ps, against +56.1 ps and
++7.1 ps for the first close with the installed kit.
 
 The pins, the abstract, the corridor and the scan views are the same for
 both layouts,
@@ -460,18 +469,20 @@ parasitics and the GDS differ.
 Metal changes
 -------------
 
-The ECO layout is the tape-out database, and it is built so that a later
-revision can change the function in metal alone. It carries spare cells and
-a register that tells software which metal revision it is.
+The ECO layout of release 2.0 (run eco-mc9) is the tape-out database, and it
+is built so that a later revision can change the function in metal alone. It
+carries spare cells and a register that tells software which metal revision
+it is.
 
-REVISION (ring address 0x03, Interface, Ring registers) reads 0x11 in
-release 1.4, metal revision 1. Each of its eight bits is a net joined to one cell of a pair of tie
-cells, ``u_ring.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
+REVISION (ring address 0x03, Interface, Ring registers) reads 0x20 in
+release 2.0, which is base-layer revision 2 and metal revision 0. Each of its
+eight bits is a net joined to one cell of a pair of tie cells,
+``u_ring.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
 ``u_ring.u_revision.g_bit[i].u_low`` (``TIELOx1``), which abut in one row
-beside the ring node's spare group. In metal revision 1 bits 4 and 0 are on
-their ``u_high`` and the others on their ``u_low``. To count a metal
-revision, move the net of each bit that changes to the other cell of its
-pair, for example bits 1 and 0 for metal revision 2 (0x12).
+beside the ring node's spare group. Bit 5 is on its ``u_high`` and the other
+seven bits on their ``u_low``. To count a metal revision, move the net of
+each bit that changes to the other cell of its pair, for example bit 0 for
+metal revision 1 (0x21).
 
 The spare cells stand in 52 groups that ``flow/spares.csv`` lists with
 their centres and kinds, so that every point of the standard-cell area is
@@ -479,13 +490,14 @@ within 30 um (x plus y) of a group. Each group has inverters, buffers,
 NAND2, NOR2, AO21, OA21, AO22, XOR2, XNOR2, a tie-high and a tie-low cell,
 and the 35 groups in the middle band and the coefficient channel add two
 scan flops on ``clk``. The ring group near the ring pins adds four scan
-flops on ``ring_clk``. The Specification (Spare cells) gives the rule, the
+flops on ``ring_clk``. In release 2.0 all 854 spares and the 52 holders are
+placed and none is used. The Specification (Spare cells) gives the rule, the
 kinds and three worked changes.
 
 .. image:: images/mxe_spares.png
-   :alt: spare groups of run route-mc8
+   :alt: spare groups of run route-mc9
 
-The picture shows the spare groups of run route-mc8: gates and tie cells in
+The picture shows the spare groups of run route-mc9: gates and tie cells in
 green, spare flops in orange, the REVISION tie pairs in violet beside the
 ring group near the south edge, the SRAMs as outlines and the keep-out in
 red.
@@ -531,61 +543,13 @@ constraints bound their paths at 1 ns and check no hold on them. ``make
 check-spares`` and ``make check-eco-spares`` count every spare and check its
 connections.
 
-Metal revision 1
-~~~~~~~~~~~~~~~~
-
-Release 1.4 hands over metal revision 1 of the ECO layout. It adds STATUS
-bit 4, ``drain_wait`` (Interface, Ring registers), from 17 spares in four
-groups, and moves REVISION bit 0 to its tie-high cell. No cell was added,
-removed, moved or resized, and only metal from M1 pin access to M7 changed
-(the run record of metal revision 1 lists the masks). The views, pins,
-abstract and timing arcs of the ports are those of release 1.3, apart from
-the timing views' figures.
-
-.. image:: images/mxe_metal_rev1.png
-   :alt: spares and nets of metal revision 1
-
-The picture (``make picture-metal``) shows the 17 spares that the change
-uses in red, the 35 nets that it routed in blue, and the other spares as in
-the picture above. The sticky bit's wire runs 175 um from g14, beside the
-issue unit, to the crossing near the south edge. The spares left in the
-four groups that the change used are these. The other 48 groups are
-complete.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - used
-     - left
-   * - g14
-     - ``inv1``, ``inv3``, one ``nor2``, ``oa21``, one ``flop``
-     - ``buf2``, ``buf4``, two ``nand2``, one ``nor2``, ``ao21``, ``ao22``,
-       ``xor2``, ``xnor2``, the tie cells, one ``flop``
-   * - g09
-     - one ``flop``
-     - every gate and tie cell, one ``flop``
-   * - ring
-     - ``inv1``, one ``nand2``, ``ao21``, ``oa21``, ``ao22``, one
-       ``ring_flop``
-     - ``inv3``, ``buf2``, ``buf4``, one ``nand2``, two ``nor2``, ``xor2``,
-       ``xnor2``, the tie cells, three ``ring_flop``
-   * - g00
-     - ``inv1``, one ``nand2``, one ``nor2``, ``ao21``, ``ao22``
-     - ``inv3``, ``buf2``, ``buf4``, one ``nand2``, one ``nor2``, ``oa21``,
-       ``xor2``, ``xnor2``, the tie cells
-
-837 of the 854 spares remain. Near the ring node and the crossings only
-one AO21, no AO22 and three ``ring_clk`` flops are left, so a second STATUS
-bit there takes its AO cells from groups 40 um or more away.
-
-A later change starts from metal revision 1's final DEF, not from the ECO
-layout. Write its connections as a new change script beside
-``flow/metal_rev1.tcl``, with its list of spares and, for new registers, the
-map from the RTL's register names to the spare flops, and point
-``BASE_ECO_RESULTS`` in ``flow/metal.mk`` at the revision it changes. The
-script refuses a spare whose inputs are no longer held, so a spare that
-revision 1 used cannot be taken again by mistake.
+A metal change of release 2.0 starts from the ECO layout's final DEF. Write
+its connections as a change script in the form of ``flow/metal_rev1.tcl`` at
+commit 6c8a6af, with its list of spares and, for new registers, the map from
+the RTL's register names to the spare flops. Build it with a make include in
+the form of that commit's ``flow/metal.mk``, with ``BASE_ECO_RESULTS``
+pointed at this release's ECO results (``build/eco/results/asap7/mxe/eco``).
+Every spare is free.
 
 Timing of a spare
 ~~~~~~~~~~~~~~~~~
@@ -595,6 +559,18 @@ so the lanes' result and product paths, which keep less than 80 ps, cannot
 take one. The ring node and the crossings have few spares near them, and a
 change across a bus finds too few flops. The Specification lists these
 limits (Spare cells).
+
+Metal revision 1 of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 handed over metal revision 1 of release 1.3's ECO layout, which
+added STATUS bit 4 (``drain_wait``) from 17 spares and set REVISION to
+0x11. Release 2.0 has that bit in its base layers. Metal revision 1 is
+built at commit 6c8a6af (``git checkout 6c8a6af && make signoff``) with its
+own scripts and sign-off configuration (``flow/metal.mk``,
+``flow/metal_rev1.tcl`` and ``signoff/mxe_metal.toml``). Later commits keep
+them in the tree but leave them out of the build, and they do not apply to
+release 2.0's layout, whose base layers differ.
 
 Estimates
 ---------

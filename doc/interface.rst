@@ -377,8 +377,10 @@ Timing and throughput
 
 The engine accepts one operation per cycle. ``op_ready`` falls only for the
 reasons below. An operation that waits stays in decode, and up to two later
-operations are held in the port's buffer before ``op_ready`` falls, so a
-one-cycle hold shows at the port only after two of them.
+operations are held in the port's buffer before ``op_ready`` falls. A
+one-cycle hold leaves one operation in the buffer until a cycle in which
+none is accepted, so in an unbroken stream ``op_ready`` is 0 for one cycle
+after the second such hold, not after the first.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,8 @@ one-cycle hold shows at the port only after two of them.
      - it is COMMIT and the drain is busy, or an earlier COMMIT has not yet
        finished write-back
    * - reset
-     - the main domain is in reset (see Resets), and for at most five cycles
-       after ``rst_n`` rises
+     - the main domain is in reset (see Resets). ``op_ready`` and
+       ``fill_ready`` are set again at R4, so the first transfer can be at R5
 
 Two vectors of one matrix share an element when they have the same
 orientation and number, or when they have different orientations. An ALU
@@ -439,7 +441,8 @@ at column ``16*(k mod 8)``. A beat with ``fill_first`` is beat 0 and starts
 the fill window again. After beat 1023 the fill window is complete, and
 the fill unit takes no further beat until a SWAP. Up to two beats can still
 be accepted into the port's buffer, where they wait, and ``fill_ready`` then
-stays low.
+stays low. Apart from this and reset, ``fill_ready`` is 1, so the port takes
+a beat in every cycle.
 
 After ``rst_n``, and after each SWAP, the fill unit drops beats until one
 arrives with ``fill_first``. Dropped beats are accepted and have no effect.
@@ -467,7 +470,7 @@ other buffer becomes the store buffer, with its old contents, and STORE
 operations after the COMMIT write it. Stores accepted before a COMMIT are in
 its block. The drain is busy from the COMMIT until its row N-1 has been
 taken. The drain sends one row per cycle while ``coef_ready`` is 1, and the
-first row appears a few cycles after the COMMIT finishes write-back.
+first row appears two cycles after the COMMIT finishes write-back.
 
 When ``rst_n`` is asserted during a drain, the block is cut off without
 ``coef_last``, and the rows not sent are lost. The quantizer's input must be
@@ -509,8 +512,10 @@ run are sent on unchanged. A write to a read-only or unused address has no
 effect, and a read of an unused address returns 0.
 
 After ``ring_rst_n`` the node sends nothing and acts on nothing until it has
-seen a cycle with ``ring_in_valid`` 0. The bytes of a frame cut by the reset
-are lost.
+seen a cycle with ``ring_in_valid`` 0, sampled at R4 or later (see Resets),
+so a frame can start at R5 at the earliest. A frame that starts earlier is
+dropped and not passed on to the nodes behind. The bytes of a frame cut by
+the reset are lost.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +544,7 @@ are lost.
    * - 0x03
      - REVISION
      - read
-     - 0x11
+     - 0x20
      - bits 7:4: base-layer revision; bits 3:0: metal revision
 
 CONFIG is held in the ring domain and copied to a shadow in the main domain
@@ -548,8 +553,13 @@ operations accepted before it arrives use the old value. ``configured`` is 1
 while the shadow holds a copy of CONFIG received since the last ``rst_n``.
 It is 0 from the main domain's reset until a complete transfer has arrived,
 and the ring side sends CONFIG whenever it reads 0, so a main reset of any
-width is followed by a transfer. A ring reset alone sends nothing while
-``configured`` is 1, so the shadow keeps the written value.
+width is followed by a transfer. After ``rst_n`` alone, a transfer that was
+in flight at the reset is still taken after R3 with the value that it
+carries, ahead of a write that waited behind it, so ``configured`` can read
+1 before that write arrives. A ring reset alone sends nothing while
+``configured`` is 1, so the shadow keeps the written value. STATUS shows
+``configured`` through a synchronizer, up to three ``ring_clk`` cycles after
+it changes. After ``rst_n``, read it from three ``ring_clk`` cycles after F3.
 STATUS bits 2:0 and bit 4 are copies of sticky bits in the main domain, which
 only ``rst_n`` clears, and reach the register within 12 ``ring_clk`` cycles.
 
@@ -586,8 +596,8 @@ register shows the following:
 
 REVISION tells software which layout it is talking to. Its value comes from
 tie cells, so it holds from the first frame that the node takes after
-``ring_rst_n`` and does not depend on either reset. It reads 0x11 in this
-release: base-layer revision 1, metal revision 1. A change made in metal
+``ring_rst_n`` and does not depend on either reset. It reads 0x20 in this
+release: base-layer revision 2, metal revision 0. A change made in metal
 alone raises the metal revision, and a new set of base layers raises the
 base-layer revision and sets the metal revision back to 0.
 
@@ -603,10 +613,11 @@ that changes closer to an edge may be seen one edge later. The domain's
 registers take their reset values at every edge from F3 to R3, and its ready
 and valid outputs are 0 at every edge from F3 until their registers set them
 again. A transfer at F1 or F2 is taken as usual and then lost to the reset,
-like any other operation in the pipeline. A low pulse of any width, even one
-that ends between two edges, is caught, and the registers then see at least
-one edge of reset. In ``scan_mode`` the synchronizers are bypassed and the
-domain follows its reset input directly.
+like any other operation in the pipeline. A low pulse of at least 100 ps
+(integration notes, Resets), even one that ends between two edges, is
+caught, and the registers then see at least one edge of reset. In
+``scan_mode`` the synchronizers are bypassed and the domain follows its
+reset input directly.
 
 .. list-table::
    :header-rows: 1
@@ -619,24 +630,45 @@ domain follows its reset input directly.
        state (no window filled, window 0 read), the coefficient buffer state
        (buffer 0 for stores, drain idle), the sticky bits, the cost port and
        the CONFIG shadow (back to 0x00, ``configured`` 0)
-     - the register file, the accumulators, the banks' contents, the ring
-       registers
+     - the register file, the accumulators, the banks' and the coefficient
+       buffers' contents, the ring registers, and the CONFIG and STATUS
+       handshakes
    * - ``ring_rst_n`` alone
-     - the ring node and CONFIG (back to 0x00)
-     - the CONFIG shadow, so the main domain keeps the written value, and all
-       of the main domain
+     - the ring node, CONFIG (back to 0x00), and both sides of the CONFIG
+       and STATUS handshakes
+     - the CONFIG shadow, so the main domain keeps the written value, and
+       the rest of the main domain
    * - both
      - all of the above
-     - the register file, the accumulators and the banks' contents
+     - the register file, the accumulators, and the banks' and the
+       coefficient buffers' contents
 
-An operation that reaches write-back at F3 may still
-complete, and so may its register, buffer and accumulator writes. Later
-operations in the pipeline are discarded.
+A register-file, accumulator or coefficient-buffer write that falls at F3
+or earlier takes effect, and later writes are discarded. An operation's
+accumulator update falls at its t5, and its register-file or buffer write
+at its t6 (Specification, Pipeline).
 
 After ``rst_n`` ends, the ring side sends CONFIG to the shadow again without
 any ring access, and ``configured`` becomes 1. Until then operations use
 ``cost_shift`` = 0. An operation offered in the first cycle after
 ``op_ready`` rises is accepted and executed normally, and so is a fill beat.
+
+``rst_n`` does not clear the handshakes that carry CONFIG and STATUS
+between the domains, so a transfer in flight at a main reset finishes (see
+Ring registers). While the main domain is in reset it takes no CONFIG and
+starts no STATUS transfer. After R3, once the transfer in flight has
+finished, it sends its cleared sticky bits.
+
+The handshakes are cleared by ``ring_rst_n``, on the main side from the
+third ``clk`` edge after ``ring_rst_n`` falls until the ring domain has left
+its reset. A CONFIG transfer that has not reached the shadow by then is
+dropped. When the two resets overlap, the main domain takes nothing that was
+in flight when ``ring_rst_n`` fell, and after both the ring side sends
+CONFIG (0x00) and the main domain sends its sticky bits (0). At power-up,
+with ``ring_rst_n`` held low for at least three ``ring_clk`` cycles, the
+main domain takes no CONFIG until the ring
+domain has taken its reset and left it, whichever reset ends first, so
+``configured`` stays 0 until the ring side has sent CONFIG.
 
 Parameters
 ----------

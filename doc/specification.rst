@@ -65,8 +65,9 @@ Units
      - ``mxe_ring``
      - ring node and the ID, CONFIG and STATUS registers, on ``ring_clk``
    * - crossings
-     - ``mxe_cdc_config``, ``mxe_cdc_status``
-     - request and acknowledge handshakes between ``ring_clk`` and ``clk``
+     - ``mxe_cdc_config``, ``mxe_cdc_status``, ``mxe_handshake_reset``
+     - request and acknowledge handshakes between ``ring_clk`` and ``clk``,
+       and the reset of their main side
    * - wrappers
      - ``mxe_sram_ref``, ``mxe_sram_coef``, ``mxe_clock_gate``,
        ``mxe_sync``, ``mxe_reset_sync``
@@ -198,20 +199,21 @@ Clocks, resets and modes
 The clocks are asynchronous. CONFIG reaches ``clk`` through a four-phase
 request and acknowledge handshake with two-stage synchronizers, and the
 sticky status bits return the same way. Each direction sends from a holding
-register without reset that loads only while its handshake is idle, so a
-reset on either side clears only the request, acknowledge and pending bits,
-and a write that arrives while the handshake is busy is sent next. The main
-domain keeps a shadow of CONFIG that its own reset returns to the default.
-The ring side sends CONFIG whenever the synchronized ``configured`` bit shows
-that the shadow has lost it, so a main reset of any length is repaired
-without a ring access.
+register without reset that loads only while its handshake is idle on both
+sides, and a write that arrives while the handshake is busy is sent next.
+The main domain keeps a shadow of CONFIG. The ring side sends CONFIG
+whenever the synchronized ``configured`` bit shows that the shadow has lost
+it, so a main reset of any length is repaired without a ring access.
 
 Each domain has its own reset input, which may fall and rise at any time.
 In ``mxe_reset_sync`` a flop that the input clears catches it at once, and
 two more flops of the domain's clock then synchronize both its assertion and
-its release. ASAP7 scan flops have no asynchronous reset, so every other
-register takes the synchronized reset synchronously, and the three
-synchronizer flops of each domain are the only asynchronous-reset flops.
+its release. ASAP7 scan flops have no asynchronous reset, so the
+synchronizer flops are the only asynchronous-reset flops (three on
+``ring_clk``, and six on ``clk``, three for each reset input),
+and every other register with a reset takes it synchronously. That reset is
+the domain's synchronized reset, except for the main side's handshake flops
+of the two crossings, which take a handshake reset (see below).
 Every ready and valid output is ANDed after its register with the same
 synchronized reset, so each port output changes only just after a clock
 edge, and a neighbour that is still running never samples a reset edge
@@ -220,6 +222,39 @@ edge after the input falls, and the ports are 0 from that edge on. A pulse
 shorter than a cycle is still caught by the first flop. In scan mode the
 input clears the two synchronizing flops as well, and the output follows the
 input directly.
+
+Every handshake flop of both crossings (request, acknowledge, the CONFIG
+pending and settle bits, and the handshake synchronizers) is cleared by the
+ring reset and by nothing else, so the two sides of a handshake always agree.
+The ring side takes the ring domain's synchronized reset. The main side
+takes the handshake reset of ``mxe_handshake_reset``, which no part of
+``rst_n`` reaches, so ``rst_n`` cannot disturb a handshake. In it, a reset
+synchronizer on ``clk`` catches ``ring_rst_n`` and asserts the handshake
+reset from the third ``clk`` edge after the input falls, and a two-flop
+synchronizer brings the ring domain's synchronized reset to ``clk``. A
+hold flop, set while the caught input is low, keeps the handshake reset
+asserted until the synchronized ring reset has been seen low, because after
+a pulse shorter than a ``ring_clk`` cycle the ring domain takes its reset
+well after the caught input has risen again. The synchronized ring reset
+then holds it until two ``clk`` edges after the ring domain has left its
+reset. The main side is therefore cleared before the ring side and
+released after it, for a pulse of any width above the minimum.
+
+``rst_n`` clears only the main side's data: the CONFIG shadow
+(``cost_shift``), ``configured``, and the STATUS side's flag that a value
+has been sent. While ``rst_n`` holds the main domain in reset, or the ring's
+reset state holds its handshakes, the main side takes no CONFIG transfer and
+starts no STATUS transfer. A transfer in flight at a main reset therefore
+finishes. A CONFIG request still open is taken with the value that it
+carries once the main domain has left its reset, and the STATUS side then
+sends the cleared sticky bits. A ring reset drops a CONFIG transfer that the
+main side has not taken, and the ring side then sends nothing while
+``configured`` is 1. A STATUS transfer that the ring reset cuts is sent
+again when it ends, and the ring side's copy survives. At power-up with
+``ring_rst_n`` held low for three ``ring_clk`` cycles (integration notes,
+Resets), the main side takes nothing until the ring domain has
+left its reset, so ``configured`` stays 0 until the reset ring side has
+sent CONFIG.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +363,8 @@ After the clock trees, the scan reorder and hold repair, run route-mc6f has
 44,408 standard cells placed and 50,624 routed (taps, fill and decaps
 aside), 3,922 of them hold buffers. Run route-mc8 of release 1.3, with the
 spare cells, has 45,359 placed and 48,667 routed, 906 of them spares and
-their holders and 1,240 hold buffers. The planned size of about 50,000
+their holders and 1,240 hold buffers. Run route-mc9 of release 2.0 has
+49,557 routed, 2,058 of them hold buffers. The planned size of about 50,000
 cells at ``MATRIX_COUNT`` = 6 holds.
 
 The coefficient stack is two macros of 84 um, 168 um in all, so it needs a
@@ -378,10 +414,10 @@ each, so the grid is the same as without it. It holds 93 M5 tracks at the
 wires, so the corridor has room for them at twice the minimum pitch.
 
 .. image:: images/mxe_corridor.png
-   :alt: M5 from the keep-out to the north edge, run route-mc8
+   :alt: M5 from the keep-out to the north edge, run route-mc9
 
 The picture shows M5 alone from the keep-out (bottom) to the north edge in
-run route-mc8. The corridor's blockage, free of block wires, runs between
+run route-mc9. The corridor's blockage, free of block wires, runs between
 two pairs of supply straps over the back of an SRAM.
 
 The north edge was chosen because it has no pins and the corridor crosses
@@ -522,8 +558,9 @@ Plan
   the one that it stands furthest out from, so a net with all its pins on
   one side has no wire over the keep-out. Sinks held untouched (the SRAM
   clock chains) stay where they are.
-- On the global routes, and again on the extracted wires after routing,
-  every ``clk`` leaf whose flops arrive more than 4 ps before or after the
+- Right after the tree is built, before the SRAM clocks are set, again on
+  the global routes and last on the extracted wires after routing, every
+  ``clk`` leaf whose flops arrive more than 4 ps before or after the
   mean of all flops at SS moves its driver one flavour slower or faster
   (SLVT, LVT, RVT), each driver in one direction only. A buffer above leaves
   that are at the end of their range moves once all its leaves ask for the
@@ -542,7 +579,7 @@ clock nets with sinks routed over the keep-out from 56 to none, and the
 balance took the late skew at SS from about 59 ps on the global routes to
 about 30 ps.
 
-The trees as built in run route-mc8 are measured by ``make clock-tree`` on
+The trees as built in run route-mc9 are measured by ``make clock-tree`` on
 the routed database and the flow's extracted wires, one corner a session.
 An arrival is the insertion delay from the clock port to a flop's clock
 pin, early and late as timed with the 5% derates. Skew is the latest late
@@ -563,49 +600,49 @@ less earliest early.
      - late skew (ps)
      - spread inside one gated leaf (ps)
    * - ``clk``, SS
-     - 9,643
-     - 261.0
-     - 296.4
-     - 338.0
-     - 77.0
-     - 32.5
-     - 22.0 (64.9)
+     - 9,651
+     - 294.4
+     - 330.7
+     - 376.4
+     - 82.0
+     - 38.5
+     - 21.5 (65.0)
    * - ``clk``, FF
-     - 9,643
-     - 145.3
-     - 167.4
-     - 199.2
-     - 54.0
-     - 31.2
-     - 22.6 (45.7)
+     - 9,651
+     - 166.6
+     - 188.0
+     - 218.8
+     - 52.2
+     - 29.2
+     - 16.8 (43.2)
    * - ``ring_clk``, SS
-     - 51
-     - 53.8
+     - 52
      - 59.1
-     - 66.1
-     - 12.3
-     - 3.3
+     - 64.5
+     - 70.5
+     - 11.4
+     - 2.0
      - no gates
    * - ``ring_clk``, FF
-     - 51
-     - 32.0
-     - 35.2
-     - 39.6
-     - 7.6
-     - 2.6
+     - 52
+     - 35.1
+     - 38.2
+     - 41.3
+     - 6.2
+     - 1.0
      - no gates
 
 The counts include the 70 spare flops on ``clk`` and the four on
-``ring_clk``. Route-mc7 had 56.4 ps of late skew at SS and 31.7 ps at FF, a
-mean of 306.3 ps at SS, 28.5 ps (74.0 ps) inside its widest gated leaf, and
-92 clock nets with sinks routed over the keep-out, where route-mc8 has
-none. The ungated flops now arrive 3.1 ps before the gated ones on average
-at SS (316.5 against 319.6 ps), against 18.5 ps in route-mc7. What is left
-comes from the register-file leaves, whose drivers are already SLVT
-``BUFx12``, the largest buffer that the late kit keeps, and from the
-accumulator gates' buffers, already RVT. At FF that leaves 31.2 ps, which
-the flavours cannot take further. The SRAMs lead their drivers by 10.6 to
-33.0 ps at SS and 3.9 to 19.4 ps at FF (``make check-sram-window``).
+``ring_clk``, and the six reset synchronizer flops on ``clk``. Against
+route-mc8 of release 1.3 the mean at SS rose from 296.4 to 330.7 ps, with
+the balance right after the tree and the new netlist; which of the two
+adds how much was not measured. The late skew
+is 38.5 ps at SS against 32.5 ps, and 29.2 ps at FF against 31.2 ps. What
+is left comes from the register-file leaves, whose drivers are already
+SLVT ``BUFx12``, the largest buffer that the late kit keeps, and from the
+accumulator gates' buffers, already RVT, so the flavours cannot take it
+further. The SRAMs lead their drivers by 10.3 to 37.7 ps at SS and 0.9 to
+22.6 ps at FF (``make check-sram-window``).
 
 Hold margins
 ------------
@@ -691,12 +728,24 @@ by additions only (see the run record of release 1.3).
 Release 1.4 changed the RTL a second time, at commit d0c13d8, for its metal
 revision: software could not see that the quantizer drains the coefficient
 buffers more slowly than the engine fills them. STATUS gained bit 4,
-``drain_wait``, and REVISION reads 0x11 (Interface, Ring registers). The
-change touches ``mxe_issue``, ``mxe``, ``mxe_cdc_status`` and ``mxe_ring``,
-and it is made in the layout by metal alone (Kit update, and the example
-changes below). The
+``drain_wait``, and REVISION read 0x11. The change touched ``mxe_issue``,
+``mxe``, ``mxe_cdc_status`` and ``mxe_ring``, and it was made in release
+1.3's layout by metal alone (the first of the example changes below). The
 testbench changed by additions, apart from the REVISION value (see the run
 record of metal revision 1).
+
+Release 2.0 changed the RTL a third time, at commit 79c232d, because the
+crossings lost or invented CONFIG and STATUS values when one domain was
+reset alone. A reset of one side left the two sides of a handshake out of
+step. Now only the ring reset clears the handshake flops, the main side's
+through the new ``mxe_handshake_reset``, and ``rst_n`` clears only the
+CONFIG shadow, ``configured`` and the STATUS sent flag (see Clocks, resets
+and modes). Its reset synchronizer on ``clk`` adds three flops with an
+asynchronous clear, which no spare flop has, so the change could not be
+made in metal, and the block was laid out again on new base layers.
+REVISION reads 0x20 (Interface, Ring registers). The testbench gained the
+crossing run and otherwise changed by additions, apart from the REVISION
+value.
 
 Sign-off
 --------
@@ -725,15 +774,13 @@ M3 and 8% on M4 to M7, in the extraction rules and in the flow's layer
 values. The ECO works on the frozen routed database and only swaps, resizes
 and buffers, so that no banned instance remains and at most 5% of instances
 change, with SRAMs, pins, outline, keep-out and every spare cell unchanged.
-The ECO layout of release 1.3 is the base of every later metal-only change,
-and release 1.4's tape-out database is its metal revision 1. ``mxe_eco`` has
-the same limits and a ``[frozen]`` table against the first close.
-``mxe_metal`` judges metal revision 1 with the same limits and the late
-kit's corners, against the changed RTL resynthesized with the late kit, and
-its ``[frozen]`` table holds the ports, base layers, clock tree, pins, pin
-order, outline and the M8 and M9 wiring and vias of release 1.3's ECO
-layout. ``make signoff`` builds release 1.3 with its own Makefile at commit
-d48fd32 and signs it off as it stood, then signs off metal revision 1.
+The ECO layout (run eco-mc9 in release 2.0) is the tape-out database and
+the base of every later metal-only change. ``mxe_eco`` has the same limits
+and a ``[frozen]`` table that holds the ports, clock tree, placement, pins,
+pin order and outline of the first close. ``make signoff`` builds this
+tree's first close and its ECO and signs off both (``mxe`` and
+``mxe_eco``). ``mxe_metal`` judged release 1.4's metal revision 1 on
+release 1.3's ECO layout and runs at commit 6c8a6af only.
 
 The kit's FF Liberty of the RVT simple cells (``SIMPLE_RVT_FF``, a newer
 file than the SS and TT ones) gives every ``XOR2``, ``XNOR2`` and ``HAxp5``
@@ -746,9 +793,7 @@ script. Hold through these cells is still timed at FF by both conditional
 arcs. In a trial timing of the ECO layout at FF (the flow's SDC, not a
 sign-off run), 191 of the 1,227 hold endpoints through these cells moved by
 up to 10.6 ps between the two ways of reading, and the worst of them stayed
-at 57.0 ps. A metal change
-therefore times such a spare at sign-off only, and metal revision 1 uses
-none.
+at 57.0 ps. A metal change therefore times such a spare at sign-off only.
 
 Spare cells
 -----------
@@ -883,9 +928,10 @@ estimated at SS on the placed layout, with wires estimated from placement
 and ideal clocks, and show the margin rather than a sign-off figure.
 
 Names from synthesis, such as ``_44119_`` or ``_12679_``, stay as long as the
-netlist does. Buffers that placement adds (``rebufferN`` and their nets
-``netN``) are named anew in every layout run, so look up the reset and
-repeater nets again in the layout that you change.
+netlist does. The examples name cells and nets of release 1.3's netlist,
+which release 2.0 replaced. Buffers that placement adds (``rebufferN`` and
+their nets ``netN``) are named anew in every layout run, so look up the
+reset and repeater nets again in the layout that you change.
 
 The spare flop, ``SDFHx1``, has no reset and gives QN only. A register built
 from it takes its reset from a NAND2 on the domain's synchronized reset,
