@@ -3,8 +3,8 @@ Release history
 
 A release of the matrix engine is a commit from which ``make signoff``
 builds the first close, the ECO on the late kit, their sign-off runs and own
-checks, and the hand-off views of both layouts. From release 1.4 on,
-``make signoff`` builds release 1.3 that way at its own commit and then the
+checks, and the hand-off views of both layouts. In release 1.4 alone,
+``make signoff`` built release 1.3 that way at its own commit and then the
 metal revision on its ECO layout. Each release was also built
 in a fresh clone with an empty ``build/``, and the figures of that build
 were compared with those of the layout runs that the release came from.
@@ -46,6 +46,41 @@ name the commit:
      - route-mc6e
      - ``git checkout 17cb0dd && make signoff``
      - release-1.0, 2 hours and 2 minutes
+
+Release 2.0
+-----------
+
+Release 2.0 hands over new base layers. A reset of one domain alone could
+leave the two sides of the CONFIG or STATUS handshake out of step, so that
+COST used a shift that nobody wrote, or STATUS kept or lost a sticky bit.
+Against release 1.4:
+
+- Only the ring reset clears the crossings' handshakes, the main side
+  through ``mxe_handshake_reset``, and ``rst_n`` clears only the CONFIG
+  shadow, ``configured`` and the STATUS sent flag (Specification, Clocks,
+  resets and modes). REVISION reads 0x20, base-layer revision 2. This is
+  the third change to the RTL after freeze (Specification, RTL freeze).
+- The change needs three flops with an asynchronous clear, which no spare
+  has, so the block was laid out again (runs route-mc9 and eco-mc9) with
+  the pins, SRAM places, outline, keep-out, corridor, power grid and spare
+  plan of release 1.3. The flow balances the clock leaves once more right
+  after the tree is built, sizes the SRAM clock buffers with room for the
+  late kit, and the scan stitcher keeps every synchronizer's first stage
+  off a chain's end.
+- The testbench gains the crossing run, and the project's checks show it
+  failing on ten faults in the crossings' reset scheme and run its power-up
+  from unknown and random flop states.
+- ``make signoff`` again builds this tree's first close and ECO, as up to
+  release 1.3. Metal revision 1 of release 1.4 is built at commit 6c8a6af,
+  and its scripts stay in the tree outside the build and CI.
+
+Known weaknesses beyond those of release 1.4: the SRAM clock window holds
+on the ECO layout by 0.2 ps at FF and 0.5 ps at SS (run record of
+route-mc9), capture and scan patterns must be generated from this
+release's netlist, and a ``ring_rst_n`` pulse that only one of the two
+reset synchronizers on ``ring_rst_n`` catches (below the 100 ps that the
+integration notes ask for) would hold the handshakes until the next ring
+reset.
 
 Release 1.4
 -----------

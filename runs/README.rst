@@ -272,6 +272,96 @@ decided something are beside this file.
      - 0
      - 22,246
      - 48,667
+   * - cts-mc9a
+     - 79c232d, first form of the mend
+     - clock tree, stopped on the SRAM window
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cts-mc9b
+     - 79c232d, first form of the mend
+     - clock tree, leaves balanced after the tree
+     - +30.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-mc9a
+     - ce6de94
+     - GDS
+     - +41.2
+     - 0
+     - +7.9
+     - 250
+     - 0
+     - 22,311
+     - 49,345
+   * - eco-mc9a
+     - ce6de94
+     - ECO on route-mc9a, GDS; SRAM window missed
+     - +28.1
+     - 0
+     - +8.3
+     - not measured
+     - 0
+     - 22,310
+     - 49,345
+   * - route-mc9b
+     - trial flow change
+     - GDS
+     - +42.9
+     - 0
+     - +7.9
+     - 209
+     - 0
+     - 22,314
+     - not kept
+   * - route-mc9c
+     - trial flow change
+     - GDS
+     - +44.8
+     - 0
+     - +7.2
+     - 178
+     - 0
+     - 22,342
+     - not kept
+   * - eco-mc9c
+     - trial flow change
+     - ECO on route-mc9c, GDS
+     - +28.3
+     - 0
+     - +7.2
+     - not measured
+     - 0
+     - 22,340
+     - not kept
+   * - route-mc9
+     - c05cf72
+     - GDS
+     - +44.8
+     - 0
+     - +7.2
+     - 178
+     - 0
+     - 22,342
+     - 49,557
+   * - eco-mc9
+     - c05cf72
+     - ECO on route-mc9, GDS
+     - +28.3
+     - 0
+     - +7.2
+     - not measured
+     - 0
+     - 22,341
+     - 49,557
 
 Records:
 
@@ -331,3 +421,9 @@ Records:
   revision, its times and verdicts, the ``--release`` runs, the two earlier
   attempts that stopped on files only the working tree held, and its
   figures against the README.
+- ``route_mc9.rst``: the crossing mend of release 2.0, its first form that
+  failed the crossing check, why it needed new base layers, the leaf
+  balance after the tree (cts-mc9a, cts-mc9b), the SRAM buffer sizing with
+  room for the late kit and its trials (route-mc9a to route-mc9c), and runs
+  route-mc9 and eco-mc9 with their sign-off runs signoff-mc9 and eco-mc9
+  against route-mc8 and eco-mc8.
