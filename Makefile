@@ -60,8 +60,11 @@ equiv-synth: $(SYNTH_NETLIST)
 
 # Floorplan and place
 FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
+# The flow names the netlist by its absolute path. The rule needs a recipe, because without one
+# make keeps the file's time from before synthesis, and the layout stages then miss a new netlist.
 ifneq ($(abspath $(SYNTH_NETLIST)),$(SYNTH_NETLIST))
 $(FLOW_NETLIST): $(SYNTH_NETLIST)
+	@true
 endif
 
 ifneq ($(wildcard flow/flow.mk),)
