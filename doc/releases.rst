@@ -21,6 +21,11 @@ name the commit:
      - layout runs
      - rebuild
      - fresh-clone run
+   * - 2.0
+     - a052ae2
+     - route-mc9, eco-mc9
+     - ``git checkout a052ae2 && make signoff``
+     - release-2.0, 32 minutes
    * - 1.4
      - 6c8a6af
      - route-mc8, eco-mc8, metal-rev1
@@ -50,7 +55,7 @@ name the commit:
 Release 2.0
 -----------
 
-Release 2.0 hands over new base layers. A reset of one domain alone could
+Release 2.0 is commit a052ae2. It hands over new base layers. A reset of one domain alone could
 leave the two sides of the CONFIG or STATUS handshake out of step, so that
 COST used a shift that nobody wrote, or STATUS kept or lost a sticky bit.
 Against release 1.4:
@@ -81,6 +86,18 @@ release's netlist, and a ``ring_rst_n`` pulse that only one of the two
 reset synchronizers on ``ring_rst_n`` catches (below the 100 ps that the
 integration notes ask for) would hold the handshakes until the next ring
 reset.
+
+Build from a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of commit a052ae2, with an empty
+``build/`` and an empty ``HOME`` and ``SIGNOFF_THREADS=14``, ran to the end
+in 32 minutes (run release-2.0). It gave ``SIGNOFF PASS mxe: 28 passed``
+and ``SIGNOFF PASS mxe_eco: 29 passed``, each with its record compared, and
+every own check of both layouts passed. Both final DEFs equal those of
+route-mc9 and eco-mc9 byte for byte, and every sign-off figure came out the
+same. The ``--release`` runs were made on the working tree's build of the
+same layouts. The run record of release-2.0 gives the details.
 
 Release 1.4
 -----------

@@ -362,6 +362,16 @@ decided something are beside this file.
      - 0
      - 22,341
      - 49,557
+   * - release-2.0
+     - a052ae2
+     - GDS, ECO and both sign-off runs, from a fresh clone
+     - +44.8
+     - 0
+     - +7.2
+     - 178
+     - 0
+     - 22,342
+     - 49,557
 
 Records:
 
@@ -427,3 +437,6 @@ Records:
   room for the late kit and its trials (route-mc9a to route-mc9c), and runs
   route-mc9 and eco-mc9 with their sign-off runs signoff-mc9 and eco-mc9
   against route-mc8 and eco-mc8.
+- ``release_2_0.rst``: release 2.0 built by ``make signoff`` from a fresh
+  clone, its times and verdicts, its figures against the working tree's
+  runs, and the Makefile fix that followed it.
